@@ -1,7 +1,6 @@
 // The 256-word mask memory.
 module bhd_sram_256x64 (
     input  logic        clk,
-    input  logic        rst_n,
     input  logic        enable,
     input  logic        write,
     input  logic [7:0]  address,
@@ -9,22 +8,9 @@ module bhd_sram_256x64 (
     output logic [63:0] read_data
 );
 
-    logic [63:0] macro_data;
-    logic        read_select;
-
-    // READ SELECT
-    // Held until the bank's next access, so the gate stays open over the two-cycle read.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_select <= 1'b0;
-        end else if (enable) begin
-            read_select <= !write;
-        end
-    end
-
-    assign read_data = macro_data & {64{read_select}};
-
     // MACRO
+    // Read in one cycle. The only reader captures the word in the cycle after the fetch
+    // and never reads the port at any other time, so the data need no gate.
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (enable),
@@ -33,7 +19,7 @@ module bhd_sram_256x64 (
         .A_ADDR      (address),
         .A_DIN       (write_data),
         .A_DLY       (1'b1),
-        .A_DOUT      (macro_data),
+        .A_DOUT      (read_data),
         .A_BM        ({64{1'b1}}),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),

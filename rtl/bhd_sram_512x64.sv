@@ -6,23 +6,28 @@ module bhd_sram_512x64 (
     input  logic        write,
     input  logic [8:0]  address,
     input  logic [63:0] write_data,
-    output logic [63:0] read_data
+    output logic [63:0] read_data,
+    output logic        gate_open
 );
 
     logic [63:0] macro_data;
-    logic        read_select;
+    logic        read_issued;
 
-    // READ SELECT
-    // Held until the bank's next access, so the gate stays open over the two-cycle read.
+    // READ GATE
+    // The gate is open for exactly the two cycles after a read. It does not wait for the
+    // bank's next access, because an update dropped at a resynchronization never comes back
+    // to close it, and a stale open gate would corrupt the OR of the banks.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_select <= 1'b0;
-        end else if (enable) begin
-            read_select <= !write;
+            read_issued <= 1'b0;
+            gate_open   <= 1'b0;
+        end else begin
+            read_issued <= enable & !write;
+            gate_open   <= (enable & !write) | read_issued;
         end
     end
 
-    assign read_data = macro_data & {64{read_select}};
+    assign read_data = macro_data & {64{gate_open}};
 
     // MACRO
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (

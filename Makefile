@@ -1,0 +1,109 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD := build/flow
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+SYNTH_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/codling_bhd/base
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_INPUTS := flow/config.mk flow/codling_bhd_func.sdc flow/open_design.tcl flow/outline.tcl
+
+export THREADS
+export FLOW_HOME
+export BUILD_DIR := $(CURDIR)/$(BUILD)
+export PROJECT_DIR := $(CURDIR)
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS)
+# Every stage runs in the ORFS environment, so the scripts see the same platform settings as synthesis.
+STAGE = mkdir -p $(BUILD)/logs && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) $(2) 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $(1)))$(3).log
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+.PHONY: all flow synth floorplan macros pins scan grid place check-place check-floorplan check-faults early clean-flow
+all: flow
+flow: check-place
+
+# SRAM VIEWS
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD)/lib/$(macro)_$(corner).lib))
+
+$(BUILD)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.odb
+
+$(BUILD)/1_synth.odb: $(RTL) flow/config.mk flow/codling_bhd_func.sdc | $(SRAM_LIBS)
+	mkdir -p $(BUILD)/logs
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(SYNTH_RESULTS)/1_synth.odb $@
+	cp $(SYNTH_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/codling_bhd/base/synth_stat.txt $(BUILD)/synth_stat.txt
+
+# FLOORPLAN
+floorplan: $(BUILD)/2_1_floorplan.odb
+macros: $(BUILD)/2_2_macros.odb
+pins: $(BUILD)/2_3_pins.odb
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl $(FLOW_INPUTS)
+	$(call STAGE,flow/floorplan.tcl)
+
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb flow/macro_place.tcl $(FLOW_INPUTS)
+	$(call STAGE,flow/macro_place.tcl)
+
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.tcl flow/pin_table.tcl $(FLOW_INPUTS)
+	$(call STAGE,flow/pins.tcl)
+
+# SCAN AND POWER GRID
+scan: $(BUILD)/2_4_scan.odb
+grid: $(BUILD)/2_5_grid.odb
+
+$(BUILD)/2_4_scan.odb: $(BUILD)/2_3_pins.odb flow/scan_replace.tcl $(FLOW_INPUTS)
+	$(call STAGE,flow/scan_replace.tcl)
+
+$(BUILD)/2_5_grid.odb: $(BUILD)/2_4_scan.odb flow/power_grid.tcl $(FLOW_INPUTS)
+	$(call STAGE,flow/power_grid.tcl)
+
+# PLACEMENT
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_place.odb: $(BUILD)/2_5_grid.odb flow/global_place.tcl $(FLOW_INPUTS)
+	$(call STAGE,flow/global_place.tcl)
+
+# CHECKS
+check-place: $(BUILD)/3_place.odb flow/check_placed.tcl flow/codling_bhd_shift.sdc check-floorplan
+	$(call STAGE,flow/check_placed.tcl,CHECK_MODE=func,_func)
+	$(call STAGE,flow/check_placed.tcl,CHECK_MODE=shift,_shift)
+
+check-floorplan: $(BUILD)/3_place.odb scripts/check_floorplan.tcl
+	$(call STAGE,scripts/check_floorplan.tcl)
+
+# Each planted fault must make its check fail. The logs keep the failing output.
+FLOOR_FAULTS := pin_moved cell_in_notch
+PLACE_FAULTS := macro_overlap supply_open capture_renamed
+
+check-faults: $(BUILD)/3_place.odb flow/plant_fault.tcl scripts/check_floorplan.tcl flow/check_placed.tcl
+	for fault in $(FLOOR_FAULTS) $(PLACE_FAULTS); do \
+		$(call STAGE,flow/plant_fault.tcl,FAULT=$$fault,_$$fault) || exit 1; \
+	done
+	for fault in $(FLOOR_FAULTS); do \
+		if $(call STAGE,scripts/check_floorplan.tcl,CHECK_DATABASE=$(BUILD_DIR)/faults/$$fault/3_place.odb,_$$fault); \
+		then echo "check_floorplan missed $$fault"; exit 1; fi; \
+	done
+	for fault in $(PLACE_FAULTS); do \
+		if $(call STAGE,flow/check_placed.tcl,CHECK_MODE=func CHECK_DATABASE=$(BUILD_DIR)/faults/$$fault/3_place.odb,_$$fault); \
+		then echo "check_placed missed $$fault"; exit 1; fi; \
+	done
+	@echo "every planted fault was caught"
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/codling_bhd.toml --early $(BUILD)/3_place.odb
+
+clean-flow:
+	rm -rf $(BUILD)

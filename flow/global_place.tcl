@@ -1,0 +1,58 @@
+source $::env(PROJECT_DIR)/flow/open_design.tcl
+open_stage 2_5_grid
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+# The target density stays 15 points above the row utilization, and at least 60%, so that the matcher keeps room
+# for its broadcast wiring.
+set_routing_layers -signal Metal2-Metal5
+set cell_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    }
+}
+set row_area 0
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set density [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.15))}]
+puts "row utilization [format %.1f [expr {100.0 * $cell_area / $row_area}]]%, target density [format %.2f $density]"
+
+# Timing-driven placement from scratch stops in its own buffering of the high-fanout enables that ABC's buffers
+# used to drive (RSZ-2008). The first pass places for wirelength and routability, repair_design buffers those nets,
+# and the timing-driven pass then refines that placement.
+global_placement -routability_driven -density $density
+estimate_parasitics -placement
+repair_design
+global_placement -incremental -timing_driven -routability_driven -density $density
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report_dir/place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $report_dir/place_hold.rpt
+puts "slow corner: WNS [format %.3f [sta::worst_slack_cmd max]] ns, TNS [format %.3f [sta::total_negative_slack_cmd max]] ns"
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage 3_place
+
+# CONGESTION ESTIMATE
+# The router's adjustments leave room on Metal2 and Metal3 for detailed routing. Only the report is kept.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose

@@ -1,0 +1,33 @@
+# OUTLINE
+# Base outline in um. Both numbers are re-derived from measured cell area at RTL freeze.
+set die_width 1818.24
+set die_height 1398.60
+
+# SITE GRID
+set site_width 0.48
+set row_height 3.78
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# NOTCH
+# A quarter of the width by a third of the height at the northeast corner, on the site grid.
+set notch_width [snap [expr {$die_width / 4.0}] $site_width]
+set notch_height [snap [expr {$die_height / 3.0}] $row_height]
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+
+# CORE
+set core_margin_x [expr {10 * $site_width}]
+set core_margin_y [expr {2 * $row_height}]
+
+# SRAM ARRAY
+# Channels between the pin edges of each pair. The last pair also carries the mask's own buses.
+set bank_channel 60.0
+set mask_channel 95.0
+set macro_halo 4.8
+
+# REDUCED OUTLINE
+# West and east pins stay above this height, the top of the array once the south strip is taken.
+set reduced_strip 54.0

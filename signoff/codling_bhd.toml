@@ -1,0 +1,84 @@
+include = "signoff/codling_bhd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/codling_bhd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/codling_bhd_shift.sdc"]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.16]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.16]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "near_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "far_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "hit_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "trig_*"
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops before the power grid and the chains are stitched after placement, so the RTL has the scan ports but not the chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, asserted at once and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes the reset from the pin past the synchronizer, and the tester holds it inactive while the shift clock runs"
