@@ -366,10 +366,12 @@ queue cannot overflow. A counter event whose cause arrived at the ports at
 least four cycles before a read's header is included in that read's value; a
 nearer one may or may not be.
 
-The phase of an output cycle is the timebase phase of that cycle. Before the
-first marker after reset the phase still counts from reset, so replies work
-unsynchronized. A resynchronization moves the phase, and a waiting reply then
-takes the next phase-0 or phase-1 cycle of the new alignment.
+The phase of an output cycle is the timebase phase of that cycle, with one
+exception: the output cycle right after a resynchronizing marker keeps the
+phase of the old alignment (see the specification, Dropped crossings). Before
+the first marker after reset the phase still counts from reset, so replies
+work unsynchronized. A resynchronization moves the phase, and a waiting reply
+then takes the next phase-0 or phase-1 cycle of the new alignment.
 
 Reset
 -----
@@ -433,9 +435,11 @@ Meeting requests
    * - marker and crossings in flight
      - pipeline
      - at a resynchronization in cycle c, crossings whose windows began in
-       cycles c - 7 to c - 1 get no trigger word and are counted as dropped
+       cycles c - 6 to c - 1 get no trigger word and are counted as dropped,
+       and the output of cycle c + 1 follows the old alignment
    * - marker and updates in flight
      - occupancy SRAM
-     - updates whose read came before a synchronizing marker write nothing;
-       the marker's window makes no SRAM access, and slot 0 is learned
-       without a read
+     - an access in the marker's cycle follows the old schedule, and updates
+       whose read came in or before that cycle write nothing; from the next
+       cycle to the end of the marker's window there is no SRAM access, and
+       slot 0 is learned without a read

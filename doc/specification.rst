@@ -179,11 +179,22 @@ leave as zero. The other fields are always given.
 Dropped crossings
 -----------------
 
-At a resynchronization in cycle c, every crossing whose window began in one
-of the seven cycles c - 7 to c - 1 gets no trigger word, and each one is
-counted in the dropped-crossing counter. A crossing whose window began at
-c - 8 or earlier leaves as usual. The marker's own window is slot 0 of the new
-alignment and is processed normally.
+The hit-stream inputs pass through a register before any logic other than the
+timebase's own counters, so the rest of the block learns of a marker one cycle
+after it arrives. The output register and the SRAMs therefore follow the old
+alignment in the marker's own cycle. At a resynchronization in cycle c:
+
+- every crossing whose window began in one of the six cycles c - 6 to c - 1
+  gets no trigger word, and each one is counted in the dropped-crossing
+  counter,
+- a crossing whose window began at c - 7 or earlier leaves as usual. The word
+  of c - 7 leaves in cycle c + 1, which is phase 1 of the new alignment,
+- the output in cycle c + 1 is chosen by the old alignment, as a trigger word
+  or a reply slot, and every later output cycle by the new one,
+- an SRAM access in cycle c follows the old schedule. Its update is dropped.
+
+The marker's own window is slot 0 of the new alignment and is processed
+normally.
 
 Occupancy tracking
 ------------------
@@ -208,11 +219,12 @@ average a, shift k, gain g and offset o of the half:
 Gain is unsigned 4.4 fixed point (0 to 15.9375), offset an unsigned integer
 count, and k an integer from 0 to 15. After reset all three are zero.
 
-Slot 0 of a synchronizing marker's window is updated as a learning slot
+The SRAMs are not accessed from the cycle after a synchronizing marker to
+the end of its window. Slot 0 of that window is updated as a learning slot
 without a read, since its new average needs no old one. Every other slot of
 the learning orbit is read and written as usual, with the learning tag. An
-update whose read was issued before a synchronizing marker is dropped: it
-writes no average and no mask bit.
+update whose read was issued before a synchronizing marker writes no average
+and no mask bit after the marker's cycle.
 
 Mask
 ----

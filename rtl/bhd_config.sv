@@ -1,6 +1,6 @@
 // Configuration packet parser, registers, status counters and the reply queue.
 module bhd_config #(
-    parameter int TEMPLATES = 32
+    parameter int TEMPLATES = 24
 ) (
     input  logic             clk,
     input  logic             rst_n,

@@ -8,7 +8,6 @@ module bhd_decision (
     input  logic [11:0] input_slot,
     input  logic        input_synced,
     input  logic        input_sync,
-    input  logic        marker_sync,
     input  logic        trigger_load,
     input  logic        reply_slot,
 
@@ -39,6 +38,7 @@ module bhd_decision (
     logic        decision_cycle;
     logic        held_any_valid;
     logic        held_error;
+    logic        window_run;
     logic        slot_run;
     logic        fetch_pending;
     logic [63:0] mask_word;
@@ -56,22 +56,25 @@ module bhd_decision (
     assign decision_cycle = input_phase == 2'd0;
 
     // CROSSING FLAGS AND RUN BIT
-    // Both are sampled in the cycle of pass A and used three cycles later. The run bit seen
-    // here includes every control write whose last word came in the crossing's own window.
+    // The flags are sampled in the cycle of pass A and used three cycles later. The run bit
+    // is sampled one slot earlier, in the crossing's own window, before any control write
+    // whose last word came in that window can land.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_any_valid <= 1'b0;
             held_error     <= 1'b0;
+            window_run     <= 1'b0;
             slot_run       <= 1'b0;
         end else if (decision_cycle) begin
             held_any_valid <= crossing_any_valid;
             held_error     <= crossing_error;
-            slot_run       <= run;
+            window_run     <= run;
+            slot_run       <= window_run;
         end
     end
 
     // MASK FETCH
-    assign mask_fetch = input_synced && decision_cycle && input_slot[3:0] == 4'd1 && !marker_sync;
+    assign mask_fetch = input_synced && decision_cycle && input_slot[3:0] == 4'd1;
     assign mask_address = input_slot[11:4];
 
     always_ff @(posedge clk or negedge rst_n) begin

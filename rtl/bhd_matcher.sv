@@ -1,6 +1,6 @@
 // Halo template matcher: six pair lanes against every template, three passes a crossing.
 module bhd_matcher #(
-    parameter int TEMPLATES = 32
+    parameter int TEMPLATES = 24
 ) (
     input  logic              clk,
     input  logic              rst_n,

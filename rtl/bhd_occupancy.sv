@@ -8,7 +8,6 @@ module bhd_occupancy (
     input  logic [11:0]      input_slot,
     input  logic             input_synced,
     input  logic             input_sync,
-    input  logic             marker_sync,
     input  logic             learning,
 
     // COUNT WORDS AND SETTINGS
@@ -69,11 +68,11 @@ module bhd_occupancy (
 
     // BANK SCHEDULE
     // Reads in phase 1, write-backs in phase 0 of the slot after next, phase 2 idle.
-    // A synchronizing marker blocks every access from its own cycle, taken from the ports,
-    // to the end of its window. Slot 0 of that window is learned without a read.
+    // A synchronizing marker blocks every access from the cycle after it to the end of its
+    // window. Slot 0 of that window is learned without a read.
     assign slot_cycle = input_synced && input_phase == 2'd0;
-    assign read_now = slot_cycle && !input_sync && !marker_sync;
-    assign write_now = write_valid && !input_sync && !marker_sync;
+    assign read_now = slot_cycle && !input_sync;
+    assign write_now = write_valid && !input_sync;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_select
         assign read_select[b] = read_now && input_slot[11:9] == 3'(b);

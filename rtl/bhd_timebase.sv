@@ -17,7 +17,6 @@ module bhd_timebase (
     output logic [11:0] input_slot,
     output logic        input_synced,
     output logic        input_sync,
-    output logic        marker_sync,
 
     // OUTPUT REGISTER CONTROL
     output logic        trigger_load,
@@ -41,16 +40,14 @@ module bhd_timebase (
     logic [1:0]  live_count;
 
     // MARKER DECODE
-    // The marker is taken from the ports in its own cycle, because the output register must
-    // already follow the new alignment in the next cycle and the crossing whose decision
-    // falls in the marker cycle must be dropped.
+    // Only the counters here see the marker in its own cycle. Everything else follows the
+    // registered alignment, so the long paths from the hit pins end in this unit.
     assign marker_now = hit_valid & !hit_config & hit_orbit;
     assign orbit_start = phase == 2'd0 && slot == 12'd0;
     assign expected = synced & orbit_start;
     assign sync_now = marker_now & !expected;
     assign resync_now = sync_now & synced;
     assign missing_now = expected & !marker_now;
-    assign marker_sync = sync_now;
 
     // PHASE AND SLOT
     always_ff @(posedge clk or negedge rst_n) begin
@@ -100,7 +97,8 @@ module bhd_timebase (
 
     // CROSSINGS IN FLIGHT
     // Bit i marks a live crossing whose window began i + 1 cycles ago. A resynchronization
-    // clears all seven, which drops exactly the crossings that began in the last seven cycles.
+    // clears the six youngest. The oldest is loaded into the output register in the marker's
+    // own cycle and still leaves.
     assign window_start = marker_now | (synced & phase == 2'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -113,16 +111,14 @@ module bhd_timebase (
 
     always_comb begin
         live_count = '0;
-        for (int i = 0; i < 7; i++) begin
+        for (int i = 0; i < 6; i++) begin
             live_count = live_count + 2'(crossing_live[i]);
         end
     end
 
     // OUTPUT REGISTER CONTROL
-    // A live crossing that began seven cycles ago puts the counter at phase 1, so a marker
-    // now is always a resynchronization. Leaving out the slot compare keeps the port path short.
-    assign trigger_load = crossing_live[6] & !marker_now;
-    assign reply_slot = marker_now | phase != 2'd1;
+    assign trigger_load = crossing_live[6];
+    assign reply_slot = phase != 2'd1;
 
     // EVENTS
     always_ff @(posedge clk or negedge rst_n) begin

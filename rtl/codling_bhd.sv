@@ -1,6 +1,6 @@
 // Beam-halo and background discriminator, top level.
 module codling_bhd #(
-    parameter int TEMPLATES = 32
+    parameter int TEMPLATES = 24
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -39,7 +39,6 @@ module codling_bhd #(
     logic [11:0]      input_slot;
     logic             input_synced;
     logic             input_sync;
-    logic             marker_sync;
     logic             trigger_load;
     logic             reply_slot;
     logic             marker_error;
@@ -116,7 +115,6 @@ module codling_bhd #(
         .input_slot        (input_slot),
         .input_synced      (input_synced),
         .input_sync        (input_sync),
-        .marker_sync       (marker_sync),
         .trigger_load      (trigger_load),
         .reply_slot        (reply_slot),
         .marker_error      (marker_error),
@@ -200,7 +198,6 @@ module codling_bhd #(
         .input_slot         (input_slot),
         .input_synced       (input_synced),
         .input_sync         (input_sync),
-        .marker_sync        (marker_sync),
         .trigger_load       (trigger_load),
         .reply_slot         (reply_slot),
         .group_hit          (group_hit),
@@ -260,7 +257,6 @@ module codling_bhd #(
         .input_slot    (input_slot),
         .input_synced  (input_synced),
         .input_sync    (input_sync),
-        .marker_sync   (marker_sync),
         .learning      (learning),
         .count_present (count_present),
         .count_word    (count_word),
