@@ -28,7 +28,11 @@ module bhd_mask_builder (
     // phase 0 of slot 16w + 17, so the word goes out without waiting a slot.
     always_comb begin
         merged_bits = position == 4'd0 ? 64'd0 : packed_bits;
-        merged_bits[4 * position +: 4] = update_veto;
+        for (int slot = 0; slot < 16; slot++) begin
+            if (position == 4'(slot)) begin
+                merged_bits[4 * slot +: 4] = update_veto;
+            end
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
