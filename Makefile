@@ -1,7 +1,7 @@
 # SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
-BUILD := build/flow
+BUILD ?= build/flow
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 SYNTH_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/codling_bhd/base
 RTL := $(sort $(wildcard rtl/*.sv))

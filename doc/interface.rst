@@ -300,7 +300,11 @@ Status registers
    * - others
      - zero
 
-Counters are 16 bits, saturate at 0xFFFF, and are cleared only by reset. All
+Counters are 16 bits, saturate at 0xFFFF, and are cleared only by reset.
+Stray words are counted whether or not the block is synchronized. Dropped
+station words are counted only while it is synchronized, because tracklet
+words are ignored before that. A status bit or register that changes within
+four cycles of a read's header may show either value in the reply. All
 written values read back as last written, whether or not they apply yet.
 Templates cannot be read back.
 
@@ -367,8 +371,9 @@ least four cycles before a read's header is included in that read's value; a
 nearer one may or may not be.
 
 The phase of an output cycle is the timebase phase of that cycle, with one
-exception: the output cycle right after a resynchronizing marker keeps the
-phase of the old alignment (see the specification, Dropped crossings). Before
+exception: the output in the cycle of a synchronizing marker (first marker or
+resynchronization) and in the cycle after it keeps the phase of the old
+alignment (see the specification, Dropped crossings). Before
 the first marker after reset the phase still counts from reset, so replies
 work unsynchronized. A resynchronization moves the phase, and a waiting reply
 then takes the next phase-0 or phase-1 cycle of the new alignment.
@@ -420,6 +425,11 @@ Meeting requests
    * - status reply and trigger word
      - output register
      - never: replies use phases 0 and 1, trigger words phase 2
+   * - configuration write and synchronizing marker
+     - any configuration register
+     - a write whose last word arrives within four cycles before a
+       synchronizing marker applies from slot 0 or slot 1 of the new
+       alignment: the order is free
    * - status read and counter event
      - counters
      - events four or more cycles before the read are counted in the reply;

@@ -146,7 +146,7 @@ exact 16-bit signed value.
 Template matcher
 ----------------
 
-There are ``TEMPLATES`` templates (32 in this design; the parameter allows 24
+There are ``TEMPLATES`` templates (24 in this design; the parameter allows 24
 to 48). Template t holds four 16-bit signed bounds and an enable bit in
 flip-flops behind its own clock gate, which opens only when a template write
 commits. A pair matches template t when the pair is valid, the template is
@@ -182,7 +182,8 @@ Dropped crossings
 The hit-stream inputs pass through a register before any logic other than the
 timebase's own counters, so the rest of the block learns of a marker one cycle
 after it arrives. The output register and the SRAMs therefore follow the old
-alignment in the marker's own cycle. At a resynchronization in cycle c:
+alignment in the marker's own cycle. At a synchronizing marker in cycle c,
+either the first after reset or a resynchronization:
 
 - every crossing whose window began in one of the six cycles c - 6 to c - 1
   gets no trigger word, and each one is counted in the dropped-crossing
@@ -332,8 +333,9 @@ leaves under 1 ns of the 8.32 ns cycle after derating and uncertainty. Bank
 read data is therefore a two-cycle path (multicycle setup 2, hold 1) from the
 bank macros to the updater's capture register. The capture is enabled by the
 read-issued bit delayed two cycles, never by the phase. A bank is never
-accessed in the cycle after its read, which the testbench asserts on every
-bank in every run, so the data are stable for the whole second cycle. The
+accessed in the cycle after its read, which an assertion in the RTL checks on
+every bank in every bench run, so the data are stable for the whole second
+cycle. The
 256x64 mask SRAM (5.0 to 5.5 ns) is read in one cycle without an exception.
 
 Verification
@@ -345,5 +347,6 @@ Verification
   with the model's prediction. Its workload run covers at least three whole
   orbits and prints ``FIGURE cycles_per_crossing``, ``FIGURE
   crossings_missed`` and ``FIGURE latency_cycles``.
-- Assertions: no bank access in the cycle after a read of that bank, and only
-  the read bank's data gate open at the capture.
+- Assertions in ``bhd_occupancy`` run in every bench run: no bank access in
+  the cycle after a read of that bank, and only the read bank's data gate open
+  at the capture.

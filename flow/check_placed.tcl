@@ -11,7 +11,9 @@ set failures 0
 
 proc fail {message} {
     incr ::failures
-    puts "FAIL $::mode: $message"
+    if {$::failures <= 50} {
+        puts "FAIL $::mode: $message"
+    }
 }
 
 # CONSTRAINTS

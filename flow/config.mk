@@ -13,7 +13,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).le
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds)
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, which the resizer reads as zero and stops
 # on. The flow reads run-time copies with the 64 fF that was meant.
-SRAM_LIB_DIR = $(PROJECT_DIR)/build/flow/lib
+SRAM_LIB_DIR = $(BUILD_DIR)/lib
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
 # The kit ships the SRAMs' fast view at -55 C only, against -40 C for the cells.
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)

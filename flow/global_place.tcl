@@ -24,18 +24,34 @@ foreach row [[ord::get_db_block] getRows] {
 set density [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.15))}]
 puts "row utilization [format %.1f [expr {100.0 * $cell_area / $row_area}]]%, target density [format %.2f $density]"
 
-# Timing-driven placement from scratch stops in its own buffering of the high-fanout enables that ABC's buffers
-# used to drive (RSZ-2008). The first pass places for wirelength and routability, repair_design buffers those nets,
-# and the timing-driven pass then refines that placement.
-global_placement -routability_driven -density $density
+# Timing-driven placement stops in the resizer's rebuffering (RSZ-2008, wire step options empty) on some of the
+# high-fanout nets that ABC's buffers used to drive. Nets above the kit's fanout limit of 8 are held out of that
+# rebuffering, and repair_design buffers them once the cells have their places.
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] > 9} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "nets held out of timing-driven buffering: [llength $held_nets]"
+global_placement -timing_driven -routability_driven -density $density
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
-global_placement -incremental -timing_driven -routability_driven -density $density
 
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SUPPLY PINS
+# Port buffers and repair buffers arrive without supply connections.
+global_connect
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
@@ -43,9 +59,8 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report_dir/place_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $report_dir/place_hold.rpt
-puts "slow corner: WNS [format %.3f [sta::worst_slack_cmd max]] ns, TNS [format %.3f [sta::total_negative_slack_cmd max]] ns"
-report_worst_slack -max
-report_tns
+report_worst_slack -max -digits 3
+report_tns -digits 3
 report_design_area
 
 save_stage 3_place
@@ -55,4 +70,4 @@ save_stage 3_place
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/place_congestion.rpt -verbose

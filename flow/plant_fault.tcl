@@ -15,6 +15,7 @@ switch $fault {
         odb::dbBox_create $pin $layer 0 [expr {round(880.0 * $dbu)}] [expr {round(1.0 * $dbu)}] [expr {round(880.24 * $dbu)}]
     }
     cell_in_notch {
+        # the last cell moves 40 um into the notch
         set inst [lindex [$block getInsts] end]
         $inst setLocation [expr {round(($notch_x + 40.32) * $dbu)}] [expr {round(($notch_y + 37.8) * $dbu)}]
     }
@@ -25,10 +26,14 @@ switch $fault {
                 lappend macros $inst
             }
         }
-        set second [lindex [lsort -command compare_inst_names $macros] 1]
+        # the second bank slides 80 um west, onto the first
+        set second [lindex [lsort -command compare_inst_names $macros] 2]
+        $second setPlacementStatus PLACED
         $second setLocation [expr {[[$second getBBox] xMin] - round(80.16 * $dbu)}] [[$second getBBox] yMin]
+        $second setPlacementStatus FIRM
     }
     supply_open {
+        # the last cell loses its VDD connection
         set inst [lindex [$block getInsts] end]
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] eq "POWER"} {
@@ -37,6 +42,7 @@ switch $fault {
         }
     }
     capture_renamed {
+        # the capture registers lose the name that the multicycle path finds them by
         foreach inst [$block getInsts] {
             if {[string match *read_capture* [$inst getName]]} {
                 $inst rename [string map {read_capture captured_read} [$inst getName]]

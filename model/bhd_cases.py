@@ -9,7 +9,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bhd_model import SLOTS, Stimulus, simulate  # noqa: E402
+from bhd_model import SLOTS, TEMPLATES, Stimulus, simulate  # noqa: E402
 
 COMMAND = "python3 model/bhd_cases.py"
 
@@ -296,7 +296,7 @@ def write_case(name, builder, root, workload=False):
 
 def halo_templates(rng):
     templates = []
-    for index in range(32):
+    for index in range(TEMPLATES):
         position = -3000 + 190 * index + rng.randint(-20, 20)
         angle = (-1 if index % 2 else 1) * (300 + 40 * (index % 8))
         templates.append((position - 60, position + 60, angle - 35, angle + 35))
@@ -530,20 +530,24 @@ def case_marker(root):
     fill(builder, traffic, origin, edges(0)[1:], counts, markers=False)
     status_reads(origin, 12)
 
-    # Marker missing at slot 0, then one cycle late
+    # Marker missing at slot 0, then one cycle late with replies waiting
     start = builder.at(origin, 1, 0)
     builder.count(start, (1, 2, 3, 4))
     builder.crossing(start, [station_word(tracklet(1, 1))], [station_word(tracklet(2, 2))])
     marker = start + 1
+    builder.config_at(start - 2, read_packet(1)[0])
+    builder.config_at(start - 1, read_packet(2)[0])
     builder.marker(marker, (7, 7, 7, 7))
     origin = marker
     fill(builder, traffic, origin, edges(0)[1:], counts, markers=False)
     status_reads(origin, 12)
 
-    # Marker at a wrong slot in phase 0, then three cycles early
+    # Marker at a wrong slot in phase 0 with replies waiting, then three cycles early
     fill(builder, traffic, origin, range(990, 1000), counts, markers=False)
     marker = builder.at(origin, 0, 1000, 0)
     builder.hit.pop(marker, None)
+    builder.config_at(marker - 2, read_packet(0)[0])
+    builder.config_at(marker - 1, read_packet(6)[0])
     builder.marker(marker, (3, 3, 3, 3))
     origin = marker
     fill(builder, traffic, origin, edges(0)[1:], counts, markers=False)
@@ -601,6 +605,7 @@ def case_mask(root):
         (2500, 1): (40, 100, 70), (2501, 1): (40, 100, 70), (2502, 1): (40, 100, 80),
         (2800, 2): (50, 40, 49), (2801, 2): (50, 40, 49),
         (2810, 0): (100, 99, 125), (2812, 2): (50, 49, 50), (2814, 1): (2, 1, 4),
+        (3552, 1): (40, 40, 200), (3563, 3): (8, 8, 200),
     }
     first_alignment = [True]
 
@@ -758,6 +763,29 @@ def case_config(root):
     crossing(origin, slot, extremes)
     crossing(origin, slot + 1, [pair(rng, 1000, 200), pair(rng, 1100, 260), pair(rng, 999, 230), pair(rng, 1050, 261)])
 
+    # Tracklets 0 to 3 of both stations at the bound edges, low bit odd and even
+    def placed(index, value):
+        words = [rng.getrandbits(31) | (rng.getrandbits(31) << 32) for _ in range(index // 2 + 1)]
+        words[index // 2] &= ~(0xFFFFFFFF << (32 * (index % 2)))
+        words[index // 2] |= value << (32 * (index % 2))
+        return words
+
+    slot += 2
+    for station in ("near", "far"):
+        for index in range(4):
+            for parity in (0, 1):
+                for side in (1, -1):
+                    position = rng.randint(-8000, 8000) & ~1 | parity
+                    angle = rng.randint(-8000, 8000) & ~1 | parity
+                    other = (position + side * 100, angle + side * 50)
+                    if station == "far":
+                        other = (position - side * 100, angle - side * 50)
+                    tested = placed(index, tracklet(position, angle))
+                    partner = placed(rng.randrange(4), tracklet(*other))
+                    near, far = (tested, partner) if station == "near" else (partner, tested)
+                    builder.crossing(builder.at(origin, 0, slot), near, far)
+                    slot += 1
+
     # Template write against the matcher at the slot boundary, last word in phase 2 and in phase 1
     for slot in list(range(216, 224)) + list(range(226, 234)):
         crossing(origin, slot, [pair(rng, *halo)])
@@ -789,21 +817,25 @@ def case_config(root):
     crossing(origin, 260, [], near_extra=[plain[0], plain[1]])
     crossing(origin, 261, [], far_extra=[plain[2]])
 
-    # Every template enabled, then none
+    # Every template enabled, each one then hit alone, then none
     cycle = builder.at(origin, 0, 263, 1)
-    for index in range(32):
-        if 16 <= index < 24:
-            bounds = (LOWEST, HIGHEST, LOWEST, HIGHEST)
-        else:
-            low = rng.randint(-3000, 3000)
-            angle = rng.randint(-800, 800)
-            bounds = (low, low + rng.randint(0, 400), angle, angle + rng.randint(0, 200))
-        cycle = builder.config(template_packet(index, 1, *bounds), cycle) + 1
+    windows = []
+    for index in range(TEMPLATES):
+        low = -6000 + 500 * index + rng.randint(0, 100)
+        angle = rng.randint(-800, 800)
+        windows.append((low, low + rng.randint(100, 300), angle, angle + rng.randint(40, 200)))
+        cycle = builder.config(template_packet(index, 1, *windows[-1]), cycle) + 1
     first = builder.slot(origin, cycle) + 2
+    for offset, bounds in enumerate(windows):
+        single = pair(rng, (bounds[0] + bounds[1]) // 2, (bounds[2] + bounds[3]) // 2)
+        crossing(origin, first + offset, [single])
+    first += len(windows)
     for slot in range(first, first + 8):
-        crossing(origin, slot, [pair(rng, rng.randint(-3000, 3000), rng.randint(-800, 800)) for _ in range(3)])
+        chosen = rng.sample(windows, 3)
+        crossing(origin, slot, [pair(rng, rng.randint(bounds[0], bounds[1]), rng.randint(bounds[2], bounds[3]))
+                                for bounds in chosen])
     cycle = builder.at(origin, 0, first + 9, 1)
-    for index in range(32):
+    for index in range(TEMPLATES):
         cycle = builder.config(template_packet(index, 0, LOWEST, HIGHEST, LOWEST, HIGHEST), cycle) + 1
     first = builder.slot(origin, cycle) + 2
     for slot in range(first, first + 8):
@@ -813,7 +845,7 @@ def case_config(root):
     cycle = builder.at(origin, 0, first + 10, 1)
     lost = (2000, 2100, -300, -250)
     errors = [header(0x00), header(0x06, 1, 1), header(0x7F, 255, 0xFFFF)]
-    errors += template_packet(32, 1, *lost) + template_packet(255, 1, *lost)
+    errors += template_packet(TEMPLATES, 1, *lost) + template_packet(255, 1, *lost)
     errors += threshold_packet(4, 0xFF, 0xFF) + threshold_packet(7, 0x11, 0x22)
     errors += [0x00001234]
     errors += template_packet(7, 1, *lost)[:3] + shift_packet(5)
@@ -831,6 +863,29 @@ def case_config(root):
     cycle = builder.at(origin, 0, first + 8, 1)
     for register in list(range(16)) + [255]:
         cycle = builder.config(read_packet(register), cycle) + 1
+
+    # Enough stray count words to carry the stray-word counter past bit 9
+    first = builder.slot(origin, cycle) + 2
+    for slot in range(first, first + 260):
+        for phase in (1, 2):
+            builder.count(builder.at(origin, 0, slot, phase), (slot % 5, 1, 2, 3))
+    builder.config(read_packet(4), builder.at(origin, 0, first + 262, 1))
+
+    # Template commits against pass C at the slot boundary, first, middle and last template
+    slot = first + 266
+    early = (2000, 2100, -300, -250)
+    late = (-2100, -2000, 250, 300)
+    for index in (0, 15, TEMPLATES - 1):
+        builder.config(template_packet(index, 1, *early), builder.at(origin, 0, slot, 1))
+        boundary = slot + 8
+        places = [(boundary - 2, 1), (boundary - 2, 2), (boundary - 1, 1), (boundary - 1, 2), (boundary, 2)]
+        packet_at(origin, places, template_packet(index, 1, *late))
+        for offset, bounds in enumerate((late, early, late, early)):
+            near, far = pair(rng, (bounds[0] + bounds[1]) // 2, (bounds[2] + bounds[3]) // 2)
+            start = builder.at(origin, 0, boundary - 1 + offset)
+            builder.crossing(start, placed(3, near), placed(rng.randrange(4), far))
+        builder.config(template_packet(index, 0, *late), builder.at(origin, 0, boundary + 4, 1))
+        slot = boundary + 8
     return write_case("config", builder, root)
 
 
@@ -839,7 +894,7 @@ def random_packets(builder, rng, cycle, number, last):
     for _ in range(number):
         choice = rng.random()
         if choice < 0.3:
-            index = rng.randint(0, 33) if rng.random() < 0.2 else rng.randint(0, 31)
+            index = rng.randint(0, TEMPLATES + 1) if rng.random() < 0.2 else rng.randint(0, TEMPLATES - 1)
             low = rng.randint(-4000, 4000)
             angle = rng.randint(-1000, 1000)
             words = template_packet(index, int(rng.random() < 0.8), low, low + rng.randint(-50, 2000),
@@ -858,7 +913,7 @@ def random_packets(builder, rng, cycle, number, last):
         elif choice < 0.95:
             words = [rng.getrandbits(31)]
         else:
-            words = template_packet(rng.randint(0, 31), 1, 0, 0, 0, 0)[:rng.randint(1, 4)]
+            words = template_packet(rng.randint(0, TEMPLATES - 1), 1, 0, 0, 0, 0)[:rng.randint(1, 4)]
         probe = cycle
         free = 0
         while free < len(words):
@@ -878,7 +933,7 @@ def case_random(root, name, seed):
     builder = Builder(seed)
     rng = builder.random
     templates = []
-    for _ in range(32):
+    for _ in range(TEMPLATES):
         low = rng.randint(-4000, 4000)
         angle = rng.randint(-1000, 1000)
         templates.append((low, low + rng.randint(100, 2000), angle, angle + rng.randint(50, 600)))

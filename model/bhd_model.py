@@ -1,4 +1,4 @@
-TEMPLATES = 32
+TEMPLATES = 24
 SLOTS = 3564
 IDENTITY = 0xB4
 
@@ -136,6 +136,7 @@ class Model:
         self.events = {name: [] for name in range(1, 7)}
         self.last_sync = None
         self.last_write = None
+        self.held_phase = None       # (cycle, phase) of the output cycle after a resynchronization
         for register in (0, 7, 8, 9, 10, 11):
             self.history.setdefault(register, []).append((cycle, 0))
 
@@ -235,16 +236,17 @@ class Model:
         self.queue_reads(cycle)
 
     def synchronize(self, cycle, resync):
-        if self.queue or self.reads:
-            self.notes.append("reply waiting at a synchronizing marker at %d" % cycle)
+        if not resync and (self.queue or self.reads):
+            self.notes.append("reply waiting at a first marker at %d" % cycle)
         if self.last_write is not None and cycle - self.last_write < 12:
             self.notes.append("configuration write close before a synchronizing marker at %d" % cycle)
         if self.last_sync is not None and cycle - self.last_sync < 12:
             self.notes.append("synchronizing markers closer than 12 cycles at %d" % cycle)
         if resync:
+            self.held_phase = (cycle + 1, (self.phase + 1) % 3)
             kept = []
             for window in self.finished:
-                if cycle - 7 <= window.start <= cycle - 1:
+                if cycle - 6 <= window.start <= cycle - 1:
                     self.event(2, cycle)
                 else:
                     kept.append(window)
@@ -331,6 +333,8 @@ class Model:
         if not self.queue or not self.accepting:
             return
         phase = (self.phase + 1) % 3
+        if self.held_phase is not None and self.held_phase[0] == cycle:
+            phase = self.held_phase[1]
         if phase == 2:
             return
         header, register, before, after = self.queue[0]

@@ -11,7 +11,9 @@ set failures 0
 
 proc fail {message} {
     incr ::failures
-    puts "FAIL $message"
+    if {$::failures <= 50} {
+        puts "FAIL $message"
+    }
 }
 
 proc um {value} {

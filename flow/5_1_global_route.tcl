@@ -1,0 +1,71 @@
+source $::env(PROJECT_DIR)/flow/open_design.tcl
+source $flow_dir/backend_report.tcl
+set ::clock_tree_built 1
+open_stage 4_2_cts
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
+set report_dir $build_dir/reports
+file mkdir $build_dir/../backend
+
+# ROUTING RESOURCES
+# Signals stay on Metal2 to Metal5. Metal2 and Metal3 keep most of their tracks free for pin access, which more than
+# halves detailed routing time on this kit.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+proc route_overflow {log} {
+    foreach line [split $log \n] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} {
+            return $overflow
+        }
+    }
+    error "no congestion table in the global router's log"
+}
+
+# GLOBAL ROUTE
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_1_congestion.rpt
+set overflow [route_overflow [utl::teeStringEnd]]
+puts "global route overflow $overflow"
+
+# PICTURES
+set ::image_prefix $build_dir/../backend/5_1_grt
+gui::show "source $flow_dir/backend_images.tcl" false
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt_routed
+
+# An overflowed route goes no further. Its database is kept under another name for diagnosis.
+if {$overflow > 0} {
+    write_db $build_dir/5_1_grt_overflow.odb
+    error "global route left $overflow overflow; see $report_dir/5_1_congestion.rpt"
+}
+
+# REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 50 -max_passes 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
+
+# ANTENNAS
+# A margin of 30% on the ratio leaves room for the detailed router's longer wires.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+save_stage 5_1_grt

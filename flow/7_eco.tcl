@@ -1,0 +1,107 @@
+source $::env(PROJECT_DIR)/flow/open_design.tcl
+source $flow_dir/backend_report.tcl
+set ::clock_tree_built 1
+open_stage 6_final
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+# PARASITICS
+# Sign-off's own extraction is used where a run has left it, so that the round repairs what sign-off saw.
+set signoff_dir $::env(PROJECT_DIR)/build/signoff/full/parasitics
+set spef_files [dict create slow $signoff_dir/slow_1p08V_125C.spef fast $signoff_dir/fast_1p32V_m40C.spef]
+if {[file exists [dict get $spef_files slow]] && [file exists [dict get $spef_files fast]]} {
+    dict for {corner spef} $spef_files {
+        read_spef -corner $corner $spef
+    }
+    puts "parasitics from sign-off"
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    puts "parasitics from OpenRCX"
+}
+report_stage 7_eco_start
+
+# STARTING STATE
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![dict exists $before [$inst getName]]} continue
+    if {[lindex [dict get $before [$inst getName]] 0] ne [$inst getMaster]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# CHANGED NETS
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed $net] < 0} {
+            lappend changed $net
+        }
+    }
+}
+puts "eco: [llength $changed] nets to reroute"
+foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+
+# DETAILED ROUTE
+set_thread_count 8
+proc route {} {
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $::report_dir/7_eco_drc.rpt -verbose 1
+}
+route
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    route
+    incr round
+}
+check_antennas -report_file $report_dir/7_eco_antennas.rpt
+set_thread_count $::env(THREADS)
+
+# FILL
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 7_eco
+save_stage 7_eco
