@@ -281,10 +281,37 @@ Floorplan
 
 Utilization is read as standard-cell area over the core area less the SRAM
 area. The base outline is a rectangle of width W = 1.3 H with a notch of W/4
-by H/3 at the northeast corner, around the trigger output. Its area is 11/12
-of W x H. The plan's estimate, 1,143,896 um2 of SRAM and about 0.52 mm2 of
-cells at 44%, gives H = 1.40 mm and W = 1.82 mm. The outline is fixed from the
-measured cell area at RTL freeze.
+by H/3 at the northeast corner, around the trigger output. The core is the
+die less a margin of 4.8 um at the west and east edges and 7.56 um at the
+south and north edges, so its area is (W - 9.6)(H - 15.12) - (W/4)(H/3).
+
+The outline is derived from the floorplan netlist after scan replacement, at
+24 templates (run recorded in runs/, Outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after scan replacement
+     - 45,948 cells, 601,784 um2
+   * - SRAM area
+     - 7 x 784.48 x 191.34 + 784.48 x 118.78 = 1,143,897 um2
+   * - core area at 44%
+     - 1,143,897 + 601,784 / 0.44 = 2,511,588 um2
+   * - height H, width W = 1.3 H
+     - 1,464.00 um, 1,903.20 um
+   * - notch (on the site and row grid)
+     - 475.68 um by 487.62 um
+   * - die bounding box
+     - 2.786 mm2
+   * - core area, utilization
+     - 2,511,407 um2, 44.0%
+
+The reduced outline removes a south strip along the whole width. At 48% the
+core must be 1,143,897 + 601,784 / 0.48 = 2,397,614 um2, 113,793 um2 less,
+which over the core width of 1,893.6 um is a strip of 60.1 um, rounded up to
+16 rows, 60.48 um.
 
 - SRAM array in the south. The eight macros stand rotated as 784 um columns in
   four face-to-face pairs (banks 0 and 1, 2 and 3, 4 and 5, bank 6 and the
@@ -310,8 +337,7 @@ measured cell area at RTL freeze.
   Static IR drop stays under 3% on each rail.
 - Routing. Signals use Metal2 to Metal5. Over the SRAMs only Metal5 is free.
 
-The reduced outline removes a south strip whose height gives 48% utilization
-at the same RTL. West, north, notch and east pins keep their coordinates,
+In the reduced outline, west, north, notch and east pins keep their coordinates,
 south pins move north with the edge in the same order, and the SRAM array
 moves up by the strip's height.
 
