@@ -23,7 +23,7 @@ SHELL := /bin/bash
 
 .PHONY: all flow synth floorplan macros pins scan grid place check-place check-floorplan check-faults early clean-flow
 all: flow
-flow: check-place
+flow: check-place check-floorplan
 
 # SRAM VIEWS
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -77,7 +77,7 @@ $(BUILD)/3_place.odb: $(BUILD)/2_5_grid.odb flow/global_place.tcl $(FLOW_INPUTS)
 	$(call STAGE,flow/global_place.tcl)
 
 # CHECKS
-check-place: $(BUILD)/3_place.odb flow/check_placed.tcl flow/codling_bhd_shift.sdc check-floorplan
+check-place: $(BUILD)/3_place.odb flow/check_placed.tcl flow/codling_bhd_shift.sdc
 	$(call STAGE,flow/check_placed.tcl,CHECK_MODE=func,_func)
 	$(call STAGE,flow/check_placed.tcl,CHECK_MODE=shift,_shift)
 
@@ -107,3 +107,7 @@ early: $(BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# BACK END AND CHECKS
+include flow/backend.mk
+include flow/checks.mk

@@ -40,9 +40,12 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
-# ELECTRICAL REPAIR
+# ELECTRICAL AND TIMING REPAIR
+# Without sizing, the placed netlist reads several nanoseconds short on chains of minimum buffers that
+# repair_design builds on the phase and enable decodes. Setup repair here judges the RTL at its real depth.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # LEGALIZATION
 detailed_placement

@@ -26,7 +26,9 @@ module bhd_matcher #(
     logic [TEMPLATES-1:0][5:0] hit;
     logic [TEMPLATES-1:0]      template_hit;
     logic [TEMPLATES-1:0]      template_accumulator;
+    logic [TEMPLATES-1:0][5:0] lane_hit;
     logic [5:0]                lane_matched;
+    logic [11:0]               early_matched;
     logic                      first_pass;
     logic                      second_pass;
     logic                      third_pass;
@@ -88,10 +90,22 @@ module bhd_matcher #(
         assign template_hit[t] = |hit[t];
     end
 
+    // LANE HITS
+    // The OR over all templates of a lane would follow the broadcast and the compare in the pass cycle.
+    // The hits are registered instead and combined in the next cycle, so pass C's lanes reach the
+    // decision unit through that OR in the decision cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_hit <= '0;
+        end else begin
+            lane_hit <= hit;
+        end
+    end
+
     always_comb begin
         lane_matched = '0;
         for (int t = 0; t < TEMPLATES; t++) begin
-            lane_matched = lane_matched | hit[t];
+            lane_matched = lane_matched | lane_hit[t];
         end
     end
 
@@ -101,25 +115,29 @@ module bhd_matcher #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             template_accumulator <= '0;
-            pair_matched         <= '0;
+        end else if (first_pass) begin
+            template_accumulator <= template_hit;
         end else begin
-            if (first_pass) begin
-                template_accumulator <= template_hit;
-            end else begin
-                template_accumulator <= template_accumulator | template_hit;
-            end
+            template_accumulator <= template_accumulator | template_hit;
+        end
+    end
 
-            if (first_pass) begin
-                pair_matched[5:0] <= lane_matched;
-            end
+    // MATCHED PAIRS
+    // Pass A's lanes are combined in the cycle of pass B and pass B's in the cycle of pass C.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            early_matched <= '0;
+        end else begin
             if (second_pass) begin
-                pair_matched[11:6] <= lane_matched;
+                early_matched[5:0] <= lane_matched;
             end
             if (third_pass) begin
-                pair_matched[15:12] <= lane_matched[3:0];
+                early_matched[11:6] <= lane_matched;
             end
         end
     end
+
+    assign pair_matched = {lane_matched[3:0], early_matched};
 
     // GROUP HITS
     always_comb begin
