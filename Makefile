@@ -81,7 +81,8 @@ check-place: $(BUILD)/3_place.odb flow/check_placed.tcl flow/codling_bhd_shift.s
 	$(call STAGE,flow/check_placed.tcl,CHECK_MODE=func,_func)
 	$(call STAGE,flow/check_placed.tcl,CHECK_MODE=shift,_shift)
 
-check-floorplan: $(BUILD)/3_place.odb scripts/check_floorplan.tcl
+check-floorplan: $(BUILD)/2_4_scan.odb $(BUILD)/3_place.odb scripts/check_floorplan.tcl
+	$(call STAGE,scripts/check_floorplan.tcl,CHECK_DATABASE=$(BUILD_DIR)/2_4_scan.odb,_scan)
 	$(call STAGE,scripts/check_floorplan.tcl)
 
 # Each planted fault must make its check fail. The logs keep the failing output.

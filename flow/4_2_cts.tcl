@@ -18,9 +18,12 @@ foreach sram $srams {
 }
 
 # CLOCK TREE
-# Leaf clusters of 8 at most, because the kit's Liberty limits every net to a fanout of 8.
+# Leaf clusters of 8 at most, because the kit's Liberty limits every net to a fanout of 8. Clock nets keep the
+# default rule, because the global router drops wider rules in the crowded logic band (GRT-0273) and then starts
+# its congestion iterations over.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets
+    -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets \
+    -apply_ndr none
 
 # SRAM BRANCHES
 # Each SRAM gets a leaf buffer of its own, driven from the net that drives the nearest register leaf, so that its
@@ -69,7 +72,8 @@ foreach sram $srams {
     $pin connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "[$sram getName]: branch from [$parent getName], [expr {[lindex $entry 0] / 1000.0}] um from the nearest leaf"
+    puts [format "%s: branch from %s, %.1f um from its sibling leaf" [$sram getName] [$parent getName] \
+        [expr {[lindex $entry 0] / double([$block getDefUnits])}]]
     incr branch
 }
 global_connect

@@ -5,32 +5,26 @@ open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# TOP LAYER
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getName] in {TopMetal2 TopVia2}} {
-            error "[$net getName] has wiring on [$layer getName]"
-        }
-    }
-}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] in {TopMetal2 TopVia2}} {
-                error "[$net getName] has a supply shape on TopMetal2"
-            }
-        }
-    }
-}
-
 # DATABASE AND VIEWS
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build_dir/6_final.v
+
+# TOP LAYER
+# TopMetal2 belongs to the chip, so no pin, wire or via of the block may use it.
+set def [open $build_dir/6_final.def]
+set section ""
+while {[gets $def line] >= 0} {
+    if {[regexp {^(PINS|SPECIALNETS|NETS) } $line -> section]} continue
+    if {[regexp {^END (PINS|SPECIALNETS|NETS)} $line]} {
+        set section ""
+    } elseif {$section ne "" && [regexp {\s(TopMetal2|TopVia2)\s} $line]} {
+        close $def
+        error "6_final.def uses TopMetal2 in $section: $line"
+    }
+}
+close $def
 
 # GDS
 # The layer properties list the LEF files relative to the DEF's folder, so they are generated next to 6_final.def.

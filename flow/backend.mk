@@ -1,5 +1,5 @@
 # BACK END
-BACKEND_LOGS := build/backend/logs
+BACKEND_LOGS ?= build/backend/logs
 BACKEND_INPUTS := $(FLOW_INPUTS) flow/backend_report.tcl
 
 # Each stage writes its own ORFS log name, so that back-end runs never overwrite the front end's run.log.

@@ -22,7 +22,20 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.rpt
 
     # CLOCK
+    # report_clock_skew counts the clock gates' own pins as sinks, so the spread of register arrivals is printed too.
     report_clock_skew > $report_dir/${stage}_skew.rpt
+    lassign [::clock_arrival::measure core_clk] clock pins means
+    dict for {corner mean} $means {
+        set times {}
+        dict for {pin corners} $pins {
+            lappend times [dict get $corners $corner]
+        }
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest [tcl::mathfunc::max {*}$times]
+        puts [format "%s %s: register clock arrival mean %.3f ns, from %.3f to %.3f ns, spread %.3f ns" \
+            $stage $corner [expr {$mean * 1e9}] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] \
+            [expr {($latest - $earliest) * 1e9}]]
+    }
     report_design_area
     puts "$stage: instances [llength [[ord::get_db_block] getInsts]]"
 }

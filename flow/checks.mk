@@ -6,7 +6,7 @@ FINAL_VIEWS := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 FINAL_VIEWS += $(if $(wildcard flow/7_eco.tcl),$(BUILD)/7_eco.odb)
 TCLSH := /usr/bin/tclsh
 
-.PHONY: signoff ci check-scan check-reset-x check-port-clocks check-floorplan-final
+.PHONY: signoff ci check-scan check-reset-x check-port-clocks check-topmetal2 check-floorplan-final
 
 # Runs a script in the ORFS environment, as the flow's stages do, with its log under build/checks.
 CHECK_STAGE = mkdir -p $(CHECKS) && \
@@ -27,6 +27,9 @@ PORT_CLOCKS = status=0; \
 	done; \
 	test $$status -eq 0
 
+TOPMETAL2 = $${PYTHON_EXE:?names no Python with the klayout module} scripts/topmetal2.py $(BUILD)/6_final.gds \
+	2>&1 | tee $(CHECKS)/topmetal2.log
+
 FLOORPLAN_FINAL = $(call CHECK_STAGE,scripts/check_floorplan.tcl,CHECK_DATABASE=$(BUILD_DIR)/6_final.odb,floorplan_final)
 
 # A step's failure is counted, and the steps after it still run.
@@ -37,7 +40,7 @@ STEP = start=$$SECONDS; \
 		failed=$$((failed + 1)); echo "FAIL $(1) ($$((SECONDS - start)) s)"; \
 	fi
 
-# The verdict line, not only the exit code, decides, so that an ERROR can never read as a pass.
+# PARTIAL also exits 0, so the verdict line is read as well as the exit code.
 SIGNOFF_VERDICT = $(1) 2>&1 | tee $(CHECKS)/$(2).log && tail -n 1 $(CHECKS)/$(2).log | grep -Eq '^SIGNOFF ($(3))( |$$)'
 
 # SINGLE CHECKS
@@ -50,6 +53,9 @@ check-reset-x: $(BUILD)/6_final.v
 check-port-clocks: $(BUILD)/6_final.odb
 	$(PORT_CLOCKS)
 
+check-topmetal2: $(BUILD)/6_final.gds
+	$(TOPMETAL2)
+
 check-floorplan-final: $(BUILD)/6_final.odb
 	$(FLOORPLAN_FINAL)
 
@@ -57,17 +63,18 @@ check-floorplan-final: $(BUILD)/6_final.odb
 # Rebuilds every view from the RTL, then runs the sign-off command and every own check before it fails.
 signoff: $(FINAL_VIEWS)
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
-	$(call STEP,signoff,$(call SIGNOFF_VERDICT,signoff run $(SIGNOFF_CONFIG),signoff,PASS|OPEN)); \
+	$(call STEP,signoff,$(call SIGNOFF_VERDICT,signoff run $(SIGNOFF_CONFIG) -j $(THREADS),signoff,PASS|OPEN)); \
 	$(call STEP,scan shift,$(SCAN_SHIFT)); \
 	$(call STEP,reset X,$(RESET_X)); \
 	$(call STEP,port clocks,$(PORT_CLOCKS)); \
+	$(call STEP,TopMetal2,$(TOPMETAL2)); \
 	$(call STEP,floorplan on the final database,$(FLOORPLAN_FINAL)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # CI
-CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
-CI_EARLY = signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out build/signoff/early
+CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+CI_EARLY = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.odb --out build/signoff/early
 
 ci:
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
@@ -75,5 +82,5 @@ ci:
 	$(call STEP,flow through global placement,$(MAKE) --no-print-directory check-place); \
 	$(call STEP,signoff early,$(call SIGNOFF_VERDICT,$(CI_EARLY),ci_early,PASS|OPEN|PARTIAL)); \
 	$(call STEP,floorplan check,$(MAKE) --no-print-directory check-floorplan); \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/ci_summary.txt; \
 	test $$failed -eq 0

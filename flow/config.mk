@@ -26,16 +26,19 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
+# Flat, so that the matcher's broadcast logic is optimized across unit boundaries.
 export SYNTH_HIERARCHICAL = 0
 # The stock ABC script gives slow logic on this kit. The area script maps for delay and met timing where the
 # stock one missed by over 1 ns.
 export ABC_AREA = 1
+# A register array above 4 kbit stops synthesis, because such a store belongs in an SRAM.
 export SYNTH_MEMORY_MAX_BITS = 4096
 
-# FLOORPLAN
-# The stages remove ABC's buffers right after synthesis and count cells without them.
-export REMOVE_ABC_BUFFERS = 1
+# ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# TIMING REPAIR
+# A hold margin of 30 ps left nothing at sign-off on this kit.
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

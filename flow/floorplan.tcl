@@ -2,7 +2,8 @@ source $::env(PROJECT_DIR)/flow/open_design.tcl
 open_stage 1_synth
 
 # NETLIST CLEANUP
-# Ties are spread before ABC's buffers go, because one tie can drive several of them.
+# ABC leaves about one buffer for every logic cell on this kit. They all go here, and repair_design buffers what
+# placement needs. Ties are spread first, because one tie can drive several of those buffers.
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers

@@ -36,10 +36,19 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # Standard-cell area over the core polygon less the SRAMs.
+# Fill cells are left out. The outline's 44% holds for the scan netlist at the floorplan; placement, the
+# clock tree and repair add cells, so later databases get a wider band.
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match sg13g2_fill* [$master getName]]} {
+        continue
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization_band {40.0 60.0}
+if {[string match *2_4_scan.odb $database]} {
+    set utilization_band {43.0 45.0}
 }
 set macro_area 0.0
 foreach inst $macros {
@@ -49,8 +58,18 @@ foreach inst $macros {
 set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y) - $notch_width * $notch_height}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, SRAMs %.0f um2)" $utilization $cell_area $core_area $macro_area]
-if {$utilization < 40.0 || $utilization > 50.0} {
-    fail [format "utilization %.1f%% is outside 40%% to 50%%" $utilization]
+lassign $utilization_band lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+    fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" $utilization $lowest $highest]
+}
+
+# The scan netlist is not placed yet, so only its utilization is judged.
+if {[string match *2_4_scan.odb $database]} {
+    if {$failures} {
+        error "utilization check failed on $database"
+    }
+    puts "utilization check passes on $database"
+    exit 0
 }
 
 # NOTCH

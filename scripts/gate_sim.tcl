@@ -2,7 +2,7 @@ set testbench_dir [file dirname [info script]]
 
 # CELL AND SRAM MODELS
 # The kit's flops switch Q in the same time step as their clock, so a flop behind a deeper branch of the clock
-# tree would see its neighbour's new value. The run-time copy gives Q a 100 ps delay to avoid that race.
+# tree can take its neighbour's new value. The run-time copy gives Q a 100 ps delay to avoid that race.
 proc cell_models {folder} {
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
     set source $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -41,11 +41,14 @@ proc simulate {top netlist folder pass_line args} {
     if {[catch {exec iverilog -g2012 -DFUNCTIONAL -s $top -o $folder/$top.vvp $testbench $netlist {*}$models 2>@1} message]} {
         error "$message\nthe netlist did not compile"
     }
-    set status [catch {exec timeout 1800 vvp -n $folder/$top.vvp {*}$args 2>@1} log]
+    set status [catch {exec timeout 1800 vvp -n $folder/$top.vvp {*}$args 2>@1} log options]
     set file [open $folder/$top.log w]
     puts $file $log
     close $file
     puts $log
+    if {$status && [lindex [dict get $options -errorcode] end] == 124} {
+        error "the simulation timed out after 30 minutes (log $folder/$top.log)"
+    }
     if {$status || ![regexp -line "^$pass_line\$" $log]} {
         error "the simulation did not pass (log $folder/$top.log)"
     }

@@ -57,72 +57,51 @@ if {$spef ne "" && [file mtime $spef] >= [file mtime $database]} {
 
 # PORT REGISTERS
 # Registers and SRAMs reached from the data inputs, and those that reach the trigger outputs, through any
-# combinational logic.
+# combinational logic. A clock gate ends the search, so that its gated registers are not taken for port registers.
 proc is_storage {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]}]
 }
 
-set found {}
-set visited {}
-set nets {}
-foreach term [$block getBTerms] {
-    if {[regexp {^(near|far|hit)_} [$term getName]]} {
-        lappend nets [$term getNet]
-    }
-}
-while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [dict exists $visited [$inst getName]]} {
-            continue
-        }
-        dict set visited [$inst getName] 1
-        if {[is_storage $inst]} {
-            lappend found $inst
-            continue
-        }
-        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend nets [$output getNet]
+proc storage_beyond {nets forward} {
+    set found {}
+    set visited {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[expr {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]}] || [dict exists $visited $inst]} {
+                continue
+            }
+            dict set visited $inst 1
+            if {[is_storage $inst]} {
+                lappend found $inst
+                continue
+            }
+            if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {[expr {$forward ? [$next isOutputSignal] : [$next isInputSignal]}] && [$next getNet] ne "NULL"} {
+                    lappend nets [$next getNet]
+                }
             }
         }
     }
+    return $found
 }
 
-set visited {}
-set nets {}
+set input_nets {}
+set output_nets {}
 foreach term [$block getBTerms] {
-    if {[string match trig_* [$term getName]]} {
-        lappend nets [$term getNet]
+    if {[regexp {^(near|far|hit)_} [$term getName]]} {
+        lappend input_nets [$term getNet]
+    } elseif {[string match trig_* [$term getName]]} {
+        lappend output_nets [$term getNet]
     }
 }
-while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] || [dict exists $visited [$inst getName]]} {
-            continue
-        }
-        dict set visited [$inst getName] 1
-        if {[is_storage $inst]} {
-            lappend found $inst
-            continue
-        }
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend nets [$input getNet]
-            }
-        }
-    }
-}
-set registers [lsort -unique $found]
+set registers [lsort -unique [concat [storage_beyond $input_nets 1] [storage_beyond $output_nets 0]]]
 if {![llength $registers]} {
     error "no port register found in $database"
 }

@@ -23,12 +23,12 @@ proc fail {message} {
 }
 
 # CHAIN LIST
-# One row per flop: chain, position from scan_in, instance. Commas or spaces separate the fields.
+# One row per flop: chain, position counted from scan_in, instance.
 set file [open $chain_file]
 array set positions {}
 set instances {}
 while {[gets $file line] >= 0} {
-    set fields [split [string trim [regsub -all {[,\s]+} $line " "]] " "]
+    set fields [regexp -all -inline {\S+} $line]
     if {[llength $fields] < 3 || ![string is integer -strict [lindex $fields 0]]} {
         continue
     }

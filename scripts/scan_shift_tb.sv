@@ -88,7 +88,8 @@ module scan_shift_tb;
         expected = (cycle + 1 >= length[chain]) ? pattern(chain, cycle + 1 - length[chain]) : 1'b0;
         if (scan_out[chain] !== expected) begin
           if (errors < REPORTED) begin
-            $display("chain %0d, shift %0d: scan_out is %b, expected %b", chain, cycle + 1, scan_out[chain], expected);
+            $display("chain %0d, shift %0d: scan_out is %s, expected %b", chain, cycle + 1,
+                     $isunknown(scan_out[chain]) ? "unknown" : (scan_out[chain] ? "1" : "0"), expected);
           end
           errors++;
           chain_errors[chain]++;
