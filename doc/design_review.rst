@@ -7,7 +7,7 @@ comes with a concrete failing case. A second reading of the plan against the
 requirements added R11 and R12. Every finding was fixed in the plan and the
 specification, and nothing was waived.
 
-The last column names the testbench run (``+test=NAME``), assertion or flow
+The last column names the testbench run (``+case=NAME``), assertion or flow
 run that covers the finding. The runs are in the testbench, the assertions in
 ``bhd_occupancy``, and the flow runs in runs/.
 
@@ -29,7 +29,7 @@ run that covers the finding. The runs are in the testbench, the assertions in
      - The first marker after reset synchronizes without an error. A
        mask-valid rule forces the veto and clean bits to zero until a mask
        built after learning is in use.
-     - runs markers, learning
+     - runs marker, mask
    * - R2
      - medium
      - Slots 3562 and 3563 of the learning orbit are written back in the next
@@ -40,7 +40,7 @@ run that covers the finding. The runs are in the testbench, the assertions in
      - Learning is a tag carried by each slot's read to its write-back and
        into the mask packing. An update whose read came before the marker
        writes nothing.
-     - run learning
+     - run mask
    * - R3
      - medium
      - Slot 512 is read from bank 1 and captured two cycles later, in the
@@ -51,7 +51,7 @@ run that covers the finding. The runs are in the testbench, the assertions in
      - Each read carries its one-hot bank and address. Each wrapper gates its
        read data with its own read select, registered at the read. The
        write-back uses the carried bank and address.
-     - run learning, both read assertions
+     - run mask, both read assertions
    * - R4
      - medium
      - With one mask register, fetching word w a window early replaced it
@@ -59,7 +59,7 @@ run that covers the finding. The runs are in the testbench, the assertions in
        bits.
      - Word w is fetched in phase 1 of slot 16w + 1 and serves slots 16w to
        16w + 15. The builder writes word w in phase 0 of slot 16w + 17.
-     - runs learning, workload
+     - runs mask, workload
    * - R5
      - high
      - A reset during a template packet left its payload words to an idle
@@ -79,7 +79,7 @@ run that covers the finding. The runs are in the testbench, the assertions in
        flight (counted, no trigger word) and makes no SRAM access in its
        window. The capture is enabled by the read-issued bit delayed two
        cycles.
-     - run markers, both read assertions
+     - run marker, both read assertions
    * - R7
      - medium
      - Reset clears every template and threshold, so a halo crossing in a
@@ -120,7 +120,8 @@ run that covers the finding. The runs are in the testbench, the assertions in
      - Slot 0 of a synchronizing marker's window is learned without a read:
        its bank, address, count and learning tag pass down the pipeline and
        it is written back as usual.
-     - runs markers, learning
+     - runs workload and mask (both fail when slot 0 is left out of
+       the learning writes)
    * - R12
      - medium
      - Veto and clean bits were issued from masks that held no valid result:
@@ -130,4 +131,4 @@ run that covers the finding. The runs are in the testbench, the assertions in
      - The mask is valid only when it was built from a whole non-learning
        orbit with the run bit applied to every slot of it, and with no
        synchronizing marker since. Otherwise veto and clean are zero.
-     - run learning
+     - run mask (fails when the rule ignores the run bit)
