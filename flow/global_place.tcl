@@ -47,6 +47,42 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# SRAM TIE CELLS
+# The byte masks and test inputs of the SRAMs take about 1,650 tie cells, one a pin. The global placer
+# leaves most of them in heaps at the foot of the channels, hundreds of microns from pins spread over the
+# 784 um edge, and their wires filled the channels. Each goes beside its own pin before legalization.
+set tie_moved 0
+set tie_clearance [expr {round(($macro_halo + 1.0) * [[ord::get_db_block] getDefUnits])}]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$term getNet] getITerms] {
+            set macro [$load getInst]
+            if {$macro eq $inst || ![[$macro getMaster] isBlock]} {
+                continue
+            }
+            set pin [$load getBBox]
+            set edge [$macro getBBox]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {abs([$pin xMin] - [$edge xMin]) < abs([$pin xMax] - [$edge xMax])} {
+                set x [expr {[$edge xMin] - [$master getWidth] - $tie_clearance}]
+            } else {
+                set x [expr {[$edge xMax] + $tie_clearance}]
+            }
+            $inst setLocation $x $y
+            incr tie_moved
+            break
+        }
+    }
+}
+puts "tie cells moved beside their SRAM pins: $tie_moved"
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
