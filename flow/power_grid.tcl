@@ -40,7 +40,10 @@ set strap_offset [expr {$first_rail * $row_height}]
 set strap_count [expr {int(($die_height - 2 * $core_margin_y - $strap_offset) / $strap_pitch)}]
 add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -spacing [expr {$row_height - $strap_width}] \
     -pitch $strap_pitch -offset $strap_offset -number_of_straps $strap_count
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5}
+# A strap and its rail overlap along their whole length, and a full via stack there left Metal2 to Metal4
+# landing shapes across the band every 14 rows, where the global router then found no vertical track. Each
+# overlap gets a short array instead.
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # SRAM GRIDS
@@ -49,7 +52,9 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 # because a macro grid with straps of its own cuts the core straps and leaves its straps unconnected.
 define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
     -voltage_domains CORE -halo 0
-add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
+# One cut of each via a crossing: the full arrays left 87,000 um2 of Metal5 pads over the array, the only
+# layer that signals can cross it on, and one cut leaves 8,800 um2.
+add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1
 
 pdngen
 

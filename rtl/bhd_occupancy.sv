@@ -52,8 +52,11 @@ module bhd_occupancy (
     logic [BANKS-1:0]       average_bank;
     logic [8:0]             average_address;
     logic                   average_learning;
-    logic [3:0][15:0]       average_next;
-    logic [3:0][15:0]       average;
+    logic [3:0][15:0]       base_next;
+    logic [3:0][15:0]       step_next;
+    logic [3:0][15:0]       base;
+    logic [3:0][15:0]       step;
+    logic [63:0]            average;
     logic [3:0][23:0]       product_next;
     logic [3:0][23:0]       product;
     logic [3:0][8:0]        margin_next;
@@ -157,19 +160,23 @@ module bhd_occupancy (
     end
 
     // AVERAGE UPDATE AND PRODUCT
+    // The shifted difference is registered and added to the old average in the write-back stage, because
+    // subtract, shift and add together did not fit one cycle after placement.
     for (genvar h = 0; h < 4; h++) begin : g_average
         logic        [7:0]  count;
         logic        [15:0] old_average;
         logic        [15:0] target;
         logic signed [16:0] difference;
-        logic        [15:0] step;
+        logic        [15:0] shifted;
 
         assign count = stage_count[2][8 * h +: 8];
         assign old_average = read_capture[16 * h +: 16];
         assign target = {count, 8'd0};
         assign difference = signed'({1'b0, target}) - signed'({1'b0, old_average});
-        assign step = 16'(difference >>> applied_shift);
-        assign average_next[h] = stage_learning[2] ? target : old_average + step;
+        assign shifted = 16'(difference >>> applied_shift);
+        assign average[16 * h +: 16] = base[h] + step[h];
+        assign base_next[h] = stage_learning[2] ? target : old_average;
+        assign step_next[h] = stage_learning[2] ? 16'd0 : shifted;
         assign product_next[h] = old_average * applied_gain[h];
         assign margin_next[h] = {1'b0, count} - {1'b0, applied_offset[h]};
     end
@@ -180,7 +187,8 @@ module bhd_occupancy (
             average_bank     <= '0;
             average_address  <= '0;
             average_learning <= 1'b0;
-            average          <= '0;
+            base             <= '0;
+            step             <= '0;
             product          <= '0;
             margin           <= '0;
         end else begin
@@ -188,7 +196,8 @@ module bhd_occupancy (
             average_bank     <= stage_bank[2];
             average_address  <= stage_address[2];
             average_learning <= stage_learning[2];
-            average          <= average_next;
+            base             <= base_next;
+            step             <= step_next;
             product          <= product_next;
             margin           <= margin_next;
         end

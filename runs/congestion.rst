@@ -1,0 +1,56 @@
+Global-route congestion of the placed design
+============================================
+
+The plan expected the matcher's broadcast (R8) and the SRAM channels (R9) to
+be the routing risks. All figures are the global router's totals on the
+placed database, with the flow's layer adjustments (Metal2 0.65, Metal3 0.5,
+Metal4 and Metal5 0.15) unless a row says otherwise.
+
+First placement of the 24-template design in the derived outline (commit
+79f7b88)::
+
+    Metal2           88019         98423          111.82%             1 /  9 / 22984
+    Metal3          215752        200615           92.98%             7 /  3 / 25436
+    Metal4          214489        194963           90.90%             1 / 13 / 37596
+    Metal5          378674        241758           63.84%             8 /  2 / 20582
+    Total           896934        735759           82.03%            17 / 27 / 106598
+
+We tried four changes that did not help before we found the causes:
+
+- Lower layer adjustments (Metal2 0.3, Metal3 0.2): the router took the room
+  and detoured, 197,052 overflow at 95% demand and 10.2 m of wire.
+- Placement regions for each template column and lane row: the global
+  placer diverged (GPL-0304) on regions of a few registers.
+- The matcher's registers set down in the plan's grid of template columns and
+  lane rows before global placement: 119,430 overflow, slack -0.196 ns. The
+  matcher band was not the main source.
+- Metal1 for signals: 108,080 overflow.
+
+Reading the congestion report by position showed two thirds of the overflow
+below the top of the SRAM array, in the channels and over the macros, and
+horizontal stripes across the logic band every 14 rows.
+
+Cause 1, tie cells. The SRAMs' byte-mask and test inputs take 1,657 tie
+cells, one for each pin. The global placer left 1,553 of them more than
+100 um from their pins, in heaps at the foot of the channels, with 765 mm of
+wire running up the channels and across the array. Each tie cell now goes
+beside its own pin before legalization.
+
+Cause 2, power grid. Each Metal5 strap overlaps a Metal1 rail along its whole
+length, and the full via stack there put Metal2 to Metal4 landing shapes
+across the band every 14 rows, where the router found no vertical track.
+Each overlap now gets a short via array (``-max_columns 4``), and the grid
+check still passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - demand
+     - overflow
+   * - commit 79f7b88
+     - 82.0%
+     - 106,598
+   * - tie cells beside their pins
+     - 69.9%
+     - 44,545
