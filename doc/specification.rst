@@ -346,10 +346,12 @@ Clock tree and scan
 
 The clock enters on the east edge. The tree balances the SRAM clock pins with
 the register sinks and keeps every cluster to 8 sinks, the kit's fanout
-limit. Every flip-flop is a scan flip-flop in one of eight chains, stitched by
-placement, between ``scan_in`` and ``scan_out`` on the east edge. The template
+limit. Every flip-flop but the two reset synchronizer stages is a scan
+flip-flop in one of eight chains, stitched by placement, between ``scan_in``
+and ``scan_out`` on the east edge. The synchronizer stays out of the chains,
+so no chain ends on its first stage, and scan bypasses it anyway. The template
 clock gates are opened by ``test_mode``. With one clock there are no lockup
-latches. No chain ends on the reset synchronizer's first stage.
+latches.
 
 Timing exceptions
 -----------------

@@ -31,7 +31,6 @@ proc pin_center {bterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-
 proc by_y {a b} {
     return [expr {[lindex $a 2] - [lindex $b 2]}]
 }

@@ -33,16 +33,19 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 set overflow [route_overflow [utl::teeStringEnd]]
 puts "global route overflow $overflow"
 
-# PICTURES
-set ::image_prefix $build_dir/../backend/5_1_grt
-gui::show "source $flow_dir/backend_images.tcl" false
-
 estimate_parasitics -global_routing
 report_stage 5_1_grt_routed
+
+# PICTURES
+proc save_pictures {} {
+    set ::image_prefix $::build_dir/../backend/5_1_grt
+    gui::show "source $::flow_dir/backend_images.tcl" false
+}
 
 # An overflowed route goes no further. Its database is kept under another name for diagnosis.
 if {$overflow > 0} {
     write_db $build_dir/5_1_grt_overflow.odb
+    save_pictures
     error "global route left $overflow overflow; see $report_dir/5_1_congestion.rpt"
 }
 
@@ -69,3 +72,4 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt
 
 save_stage 5_1_grt
+save_pictures

@@ -9,10 +9,18 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
 # PARASITICS
-# Sign-off's own extraction is used where a run has left it, so that the round repairs what sign-off saw.
-set signoff_dir $::env(PROJECT_DIR)/build/signoff/full/parasitics
+# Sign-off's own extraction is used where a run on this same final database has left it, so that the round
+# repairs what sign-off saw. Anything older than the database would belong to another layout.
+set signoff_dir $::env(PROJECT_DIR)/build/signoff/codling_bhd/parasitics
 set spef_files [dict create slow $signoff_dir/slow_1p08V_125C.spef fast $signoff_dir/fast_1p32V_m40C.spef]
-if {[file exists [dict get $spef_files slow]] && [file exists [dict get $spef_files fast]]} {
+set final_time [file mtime $build_dir/6_final.odb]
+set fresh 1
+dict for {corner spef} $spef_files {
+    if {![file exists $spef] || [file mtime $spef] < $final_time} {
+        set fresh 0
+    }
+}
+if {$fresh} {
     dict for {corner spef} $spef_files {
         read_spef -corner $corner $spef
     }

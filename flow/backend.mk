@@ -16,7 +16,7 @@ global-route: $(BUILD)/5_1_grt.odb
 detail-route: $(BUILD)/5_2_route.odb
 fill: $(BUILD)/6_1_fill.odb
 final: $(BUILD)/6_final.gds
-eco: $(BUILD)/7_eco.done
+eco: $(BUILD)/7_eco.odb
 
 # SCAN CHAINS
 $(BUILD)/4_1_scan.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_place.odb flow/4_1_scan_stitch.tcl $(BACKEND_INPUTS)
@@ -42,8 +42,9 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 	$(call BACKEND_STAGE,6_2_final)
 
 # ECO
-# The round starts from the final database and writes the final views again in place, so a stamp marks it done.
-$(BUILD)/7_eco.done: $(BUILD)/6_final.gds flow/7_eco.tcl $(BACKEND_INPUTS)
+# The round starts from the final database and writes the final views again in place. Its own database is
+# touched last, so that the rewritten views do not make it look out of date.
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.gds flow/7_eco.tcl $(BACKEND_INPUTS)
 	$(call BACKEND_STAGE,7_eco)
 	$(call BACKEND_STAGE,6_2_final,FINAL_SOURCE=7_eco)
 	touch $@

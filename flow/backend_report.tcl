@@ -17,9 +17,22 @@ proc report_stage {stage} {
         > $report_dir/${stage}_hold.rpt
 
     # DESIGN RULES
+    # The violations are counted from the report, because OpenSTA's own fanout count crashes once the parasitics
+    # come from extraction or global routing.
+    set drv_file $report_dir/${stage}_drv.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $drv_file
+    set counts [dict create slew 0 capacitance 0 fanout 0]
+    set section ""
+    set report [open $drv_file]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+        if {$section ne "" && [string match *VIOLATED* $line]} {
+            dict incr counts $section
+        }
+    }
+    close $report
     puts [format "%s: slew violations %d, capacitance violations %d, fanout violations %d" $stage \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.rpt
+        [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
 
     # CLOCK
     # report_clock_skew counts the clock gates' own pins as sinks, so the spread of register arrivals is printed too.
