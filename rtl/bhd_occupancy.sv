@@ -24,13 +24,13 @@ module bhd_occupancy (
 );
 
     localparam int BANKS = 7;
+    localparam int PAIRS = 4;
 
     logic                   slot_cycle;
     logic                   read_now;
     logic                   write_now;
     logic [BANKS-1:0]       read_select;
     logic [BANKS-1:0]       bank_enable;
-    logic [8:0]             bank_address;
     logic [BANKS-1:0][63:0] bank_data;
     logic [BANKS-1:0]       gate_open;
     logic [63:0]            gathered_data;
@@ -65,7 +65,10 @@ module bhd_occupancy (
     logic                   write_valid;
     logic [BANKS-1:0]       write_bank;
     logic [8:0]             write_address;
-    logic [63:0]            write_data;
+    logic [PAIRS-1:0][8:0]  pair_address;
+    logic [PAIRS-1:0][63:0] pair_read;
+    logic [PAIRS-1:0][63:0] pair_data;
+    logic [PAIRS-1:0][8:0]  pair_bank_address;
     logic [3:0]             veto_next;
     logic [3:0]             write_veto;
 
@@ -82,7 +85,10 @@ module bhd_occupancy (
     end
 
     assign bank_enable = read_select | (write_bank & {BANKS{write_now}});
-    assign bank_address = slot_cycle ? input_slot[8:0] : write_address;
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair_address
+        assign pair_bank_address[p] = slot_cycle ? input_slot[8:0] : pair_address[p];
+    end
 
     // BANKS
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -91,17 +97,26 @@ module bhd_occupancy (
             .rst_n      (rst_n),
             .enable     (bank_enable[b]),
             .write      (write_now),
-            .address    (bank_address),
-            .write_data (write_data),
+            .address    (pair_bank_address[b / 2]),
+            .write_data (pair_data[b / 2]),
             .read_data  (bank_data[b]),
             .gate_open  (gate_open[b])
         );
     end
 
+    // The two banks of a pair are ORed in their channel, then the four channel results here.
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair_read
+        if (2 * p + 1 < BANKS) begin : g_two
+            assign pair_read[p] = bank_data[2 * p] | bank_data[2 * p + 1];
+        end else begin : g_one
+            assign pair_read[p] = bank_data[2 * p];
+        end
+    end
+
     always_comb begin
         gathered_data = '0;
-        for (int b = 0; b < BANKS; b++) begin
-            gathered_data = gathered_data | bank_data[b];
+        for (int p = 0; p < PAIRS; p++) begin
+            gathered_data = gathered_data | pair_read[p];
         end
     end
 
@@ -221,14 +236,35 @@ module bhd_occupancy (
             write_valid   <= 1'b0;
             write_bank    <= '0;
             write_address <= '0;
-            write_data    <= '0;
             write_veto    <= '0;
         end else begin
             write_valid   <= average_valid & !input_sync;
             write_bank    <= average_bank;
             write_address <= average_address;
-            write_data    <= average;
             write_veto    <= veto_next;
+        end
+    end
+
+    // WRITE REGISTERS OF EACH PAIR
+    // Each pair of banks gets its own write address and data, loaded only for a write to that pair. A shared
+    // bus reached the four channels over the array on Metal5, the only layer free there, and overflowed it.
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair_write
+        logic pair_written;
+
+        if (2 * p + 1 < BANKS) begin : g_two
+            assign pair_written = average_bank[2 * p] | average_bank[2 * p + 1];
+        end else begin : g_one
+            assign pair_written = average_bank[2 * p];
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pair_address[p] <= '0;
+                pair_data[p]    <= '0;
+            end else if (average_valid && pair_written) begin
+                pair_address[p] <= average_address;
+                pair_data[p]    <= average;
+            end
         end
     end
 
