@@ -286,7 +286,8 @@ die less a margin of 4.8 um at the west and east edges and 7.56 um at the
 south and north edges, so its area is (W - 9.6)(H - 15.12) - (W/4)(H/3).
 
 The outline is derived from the floorplan netlist after scan replacement, at
-24 templates (run recorded in runs/, Outline).
+24 templates and the RTL of the commit that set these figures (run recorded in
+runs/, Outline).
 
 .. list-table::
    :header-rows: 1
@@ -294,24 +295,24 @@ The outline is derived from the floorplan netlist after scan replacement, at
    * - quantity
      - value
    * - standard cells after scan replacement
-     - 45,948 cells, 601,784 um2
+     - 46,901 cells, 638,041 um2
    * - SRAM area
      - 7 x 784.48 x 191.34 + 784.48 x 118.78 = 1,143,897 um2
    * - core area at 44%
-     - 1,143,897 + 601,784 / 0.44 = 2,511,588 um2
+     - 1,143,897 + 638,041 / 0.44 = 2,593,990 um2
    * - height H, width W = 1.3 H
-     - 1,464.00 um, 1,903.20 um
+     - 1,488.00 um, 1,934.40 um
    * - notch (on the site and row grid)
-     - 475.68 um by 487.62 um
+     - 483.84 um by 495.18 um
    * - die bounding box
-     - 2.786 mm2
+     - 2.878 mm2
    * - core area, utilization
-     - 2,511,407 um2, 44.0%
+     - 2,595,412 um2, 44.0%
 
 The reduced outline removes a south strip along the whole width. At 48% the
-core must be 1,143,897 + 601,784 / 0.48 = 2,397,614 um2, 113,793 um2 less,
-which over the core width of 1,893.6 um is a strip of 60.1 um, rounded up to
-16 rows, 60.48 um.
+core must be 1,143,897 + 638,041 / 0.48 = 2,473,149 um2, 122,263 um2 less,
+which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
+17 rows, 64.26 um.
 
 - SRAM array in the south. The eight macros stand rotated as 784 um columns in
   four face-to-face pairs (banks 0 and 1, 2 and 3, 4 and 5, bank 6 and the

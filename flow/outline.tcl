@@ -1,7 +1,7 @@
 # OUTLINE
 # Base outline in um, derived in the specification (Floorplan) from the scan netlist at 44% utilization.
-set die_width 1903.20
-set die_height 1464.00
+set die_width 1934.40
+set die_height 1488.00
 
 # SITE GRID
 set site_width 0.48
@@ -30,4 +30,4 @@ set macro_halo 4.8
 
 # REDUCED OUTLINE
 # West and east pins stay above this height, the top of the array once the south strip is taken.
-set reduced_strip 60.48
+set reduced_strip 64.26

@@ -13,3 +13,14 @@ The outline is therefore derived from the measured area, as the specification
 (Floorplan) shows: W = 1,903.20 um, H = 1,464.00 um, a notch of 475.68 by
 487.62 um, a die bounding box of 2.786 mm2 and 44.0% utilization. The reduced
 outline's south strip is 60.48 um (16 rows) for 48%.
+
+Second derivation
+-----------------
+
+Registering the lane hits (144 flops), splitting the running-average add and
+giving each pair of banks its own write registers (292 flops) raised the scan
+netlist to 46,901 cells and 638,041 um2, 46.7% of the first outline's core
+less the SRAMs, outside the check's 43% to 45%. The outline was derived again
+from that netlist: W = 1,934.40 um, H = 1,488.00 um, a notch of 483.84 by
+495.18 um, a die bounding box of 2.878 mm2 and 44.0%. The reduced outline's
+strip is 64.26 um (17 rows).
