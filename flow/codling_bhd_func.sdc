@@ -55,6 +55,7 @@ set_false_path -hold -from [get_ports rst_n]
 # OCCUPANCY READ
 # Bank read data is captured two cycles after the read is issued, and a bank is never accessed in the cycle between.
 # Slow-corner clock-to-output of the 512x64 is 6.3 to 6.7 ns, which leaves under 1 ns in one cycle.
+# The schedule assertions in bhd_occupancy check both conditions in every bench run.
 set occupancy_banks [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
 set read_capture [get_cells *read_capture*]
 set_multicycle_path -setup 2 -from $occupancy_banks -to $read_capture
