@@ -24,57 +24,6 @@ foreach row [[ord::get_db_block] getRows] {
 set density [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.15))}]
 puts "row utilization [format %.1f [expr {100.0 * $cell_area / $row_area}]]%, target density [format %.2f $density]"
 
-# PAIR WRITE REGISTERS
-# Each pair of banks has its own write address and data registers. Set down at the mouth of the pair's channel
-# and held there during global placement, they send their nets down the channel to the pins on Metal2 and
-# Metal4. Placed freely, they sat beside pins spread over the channel's 784 um, and the updater's result bus
-# then crossed the array on Metal5 to reach them.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set row_orient {}
-foreach row [$block getRows] {
-    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
-}
-proc macro_box {name} {
-    return [[[ord::get_db_block] findInst $name] getBBox]
-}
-set pair_west {}
-set pair_east {}
-for {set pair 0} {$pair < 4} {incr pair} {
-    set west [macro_box "u_occupancy.g_bank\\\[[expr {2 * $pair}]\\\].u_bank.u_macro"]
-    if {$pair < 3} {
-        set east [macro_box "u_occupancy.g_bank\\\[[expr {2 * $pair + 1}]\\\].u_bank.u_macro"]
-    } else {
-        set east [macro_box u_mask_memory.u_macro]
-    }
-    dict set pair_west $pair [expr {[$west xMax] + round(($macro_halo + 1.0) * $dbu)}]
-    dict set pair_east $pair [expr {[$east xMin] - round(($macro_halo + 1.0) * $dbu)}]
-    dict set pair_top $pair [expr {min([$west yMax], [$east yMax])}]
-}
-set held_registers {}
-set pair_count {}
-foreach inst [lsort -command compare_inst_names [$block getInsts]] {
-    if {[regexp {^u_occupancy\.pair_(address|data)\\\[([0-9]+)\\\]} [$inst getName] -> field bit]} {
-        set pair [expr {$field eq "address" ? $bit / 9 : $bit / 64}]
-        set index [expr {[dict exists $pair_count $pair] ? [dict get $pair_count $pair] : 0}]
-        dict set pair_count $pair [expr {$index + 1}]
-        set width [[$inst getMaster] getWidth]
-        set per_row [expr {max(1, ([dict get $pair_east $pair] - [dict get $pair_west $pair]) / ($width + 480))}]
-        set x [expr {[dict get $pair_west $pair] + ($index % $per_row) * ($width + 480)}]
-        set x [expr {($x / 480) * 480}]
-        set row_height_dbu [expr {round($row_height * $dbu)}]
-        set y [expr {([dict get $pair_top $pair] / $row_height_dbu) * $row_height_dbu - (2 + $index / $per_row) * $row_height_dbu}]
-        while {![dict exists $row_orient $y]} {
-            incr y -$row_height_dbu
-        }
-        $inst setOrient [dict get $row_orient $y]
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        lappend held_registers $inst
-    }
-}
-puts "pair write registers held at the channel mouths: [llength $held_registers]"
-
 # Timing-driven placement stops in the resizer's rebuffering (RSZ-2008, wire step options empty) on some of the
 # high-fanout nets that ABC's buffers used to drive. Nets above the kit's fanout limit of 8 are held out of that
 # rebuffering, and repair_design buffers them once the cells have their places.
@@ -89,9 +38,6 @@ puts "nets held out of timing-driven buffering: [llength $held_nets]"
 global_placement -timing_driven -routability_driven -density $density
 foreach net $held_nets {
     $net setDoNotTouch 0
-}
-foreach inst $held_registers {
-    $inst setPlacementStatus PLACED
 }
 
 # ELECTRICAL AND TIMING REPAIR

@@ -42,6 +42,22 @@ across the band every 14 rows, where the router found no vertical track.
 Each overlap now gets a short via array (``-max_columns 4``), and the grid
 check still passes.
 
+Cause 3, via pads over the SRAMs. The TopMetal1 straps join every SRAM
+supply stripe they cross through a full via array, whose Metal5 pads covered
+87,124 um2 over the array, on the only layer that signals can use there. One
+cut a crossing leaves 8,784 um2.
+
+Cause 4, the shared write bus. The updater's write address and data went to
+all seven banks, whose pins are spread over the 784 um of each channel, so
+the router crossed the array on Metal5 at each pin's height. Each pair of
+banks now has its own write registers, and the read data are ORed by pair in
+their channel. The outline was derived again for the 292 registers (Outline
+record).
+
+Holding those pair registers at the channel mouths during global placement,
+so that their nets would run down the channels, did not help (8,407
+overflow against 6,860, with Metal4 worse in the channels) and was taken out.
+
 .. list-table::
    :header-rows: 1
 
@@ -51,6 +67,22 @@ check still passes.
    * - commit 79f7b88
      - 82.0%
      - 106,598
-   * - tie cells beside their pins
+   * - tie cells beside their pins (028c802)
      - 69.9%
      - 44,545
+   * - short via arrays under the Metal5 straps
+     - 65.7%
+     - 15,466
+   * - one cut over the SRAM stripes, add in the write-back stage (b5b62b8)
+     - 64.5%
+     - 6,861
+   * - pair write registers, outline 1,934.40 x 1,488.00 um (d63e1bb)
+     - 61.4%
+     - 6,860
+   * - pair write registers held at the channel mouths
+     - 61.5%
+     - 8,407
+
+What is left lies almost all below the top of the array (6,414 of 6,860):
+nets that cross the array on Metal5, and the channels' vertical tracks. The
+flow does not start detailed routing on an overflowed route.
