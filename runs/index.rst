@@ -58,11 +58,51 @@ corner (hold).
      - 197,052
      - not routed
      - 741 k um2, 54%
-   * - commit 79f7b88, scan chains and clock tree (back end)
+   * - tie cells beside their pins, commit 028c802 (congestion)
+     - global placement
+     - -0.100
+     - -1.883
+     - not read
+     - 44,545
+     - not routed
+     - 741 k um2, 54%
+   * - short strap vias, one cut over the SRAMs, add split, commit b5b62b8 (congestion)
+     - global placement
+     - -0.285
+     - -1.554
+     - not read
+     - 6,861
+     - not routed
+     - 54%
+   * - b5b62b8, scan chains, clock tree, global route (back end)
+     - global route, stopped on overflow
+     - -1.199 after the tree
+     - -4.409
+     - +0.041
+     - 21,361 after 30 rounds
+     - not routed
+     - 63,668 instances
+   * - pair write registers, outline 1,934.40 x 1,488.00 um, commit d63e1bb (congestion)
+     - global placement
+     - -0.147
+     - -0.594
+     - not read
+     - 6,860
+     - not routed
+     - 763 k um2, 52.6%
+   * - d63e1bb, scan chains and clock tree (back end)
      - clock tree
-     - -0.811
-     - -9.589
-     - +0.045
-     - see back end
-     - see back end
-     - 1,954,539 um2 with SRAMs
+     - -0.612
+     - -4.666
+     - -0.044 (one endpoint)
+     - not finished at the stop
+     - not routed
+     - 65,252 instances
+   * - pair write registers held at the channel mouths (congestion)
+     - global placement
+     - -0.102
+     - -1.207
+     - not read
+     - 8,407
+     - not routed
+     - taken out

@@ -51,7 +51,17 @@ repair runs until it converges.
      - -0.100
      - -1.885
      - 1,885,348 um2, 69%
+   * - grid and tie-cell fixes, lane OR, add split into the write-back stage (b5b62b8)
+     - -0.285
+     - -1.554
+     - 54%
+   * - pair write registers, derived outline (d63e1bb)
+     - -0.147
+     - -0.594
+     - 763,282 um2, 52.6%
 
-The last row meets the issue's bar. Its worst paths now end in the
-template accumulators and the lane hit registers, after the lane broadcast
-and the compare.
+The last three rows meet the issue's bar. Between them the running-average
+update read -0.730 ns once the grid changed the placement (subtract, shift
+and add in one cycle), and the add moved to the write-back stage. The worst
+paths now end in the template accumulators and the lane hit registers,
+after the lane broadcast and the compare.

@@ -16,24 +16,25 @@ exists yet. The open items below say what is missing and why.
 ## Targets
 
 Figures come from the runs named in the last column (records in runs/). The
-RTL, bench and placement figures are from commit 6b801de unless a row says
-otherwise.
+RTL, bench and placement figures are from commit d63e1bb, whose RTL, outline
+and placement script the head of main keeps; later commits change documents
+and records only.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | placed WNS -0.285 ns, TNS -1.55 ns (placement bar -0.42 ns); after the clock tree -1.199 ns | placement record, back-end run of 6b801de |
-| hold, fast corner | >= 0 | +0.041 ns after the clock tree | back-end run of 6b801de |
+| core clock, slow corner with OCV | 8.32 ns | placed WNS -0.147 ns, TNS -0.594 ns (placement bar -0.42 ns); after the clock tree -0.612 ns | runs/placement.rst, back-end run of d63e1bb |
+| hold, fast corner | >= 0 | -0.044 ns on one endpoint after the clock tree | back-end run of d63e1bb |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
 | port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC, `signoff run --early` passes sdc, constrained, exceptions | CI |
 | latency | <= 8 cycles | 8 (bench_latency_cycles) | `signoff run --only bench` |
 | throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | workload run |
 | modes | func and shift | both constrained and checked at placement | check-place |
-| full scan, clock gating | every flop, 8 chains | 3,855 scan flops in chains of 481 and 482 (reset synchronizer outside); 24 template clock gates | back-end run of 6b801de |
+| full scan, clock gating | every flop, 8 chains | 4,082 scan flops in chains of 510 and 511 (reset synchronizer outside); 24 template clock gates | back-end run of d63e1bb |
 | outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, bounding box 2.878 mm2; 44.0% of the scan netlist by derivation | runs/outline.rst |
 | pin edges | per the requirements | held by scripts/check_floorplan.tcl | check-floorplan |
 | layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5, grid Metal1, Metal5, TopMetal1; nothing on TopMetal2 | check-floorplan |
 | static IR drop | 3% a rail | not measured (no routed database) | open |
-| cell count | about 30,000 (24 to 48 templates) | 45,948 cells after scan replacement at 24 templates, the smallest count allowed | runs/trial_synthesis.rst |
+| cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed | runs/trial_synthesis.rst, runs/outline.rst |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.8% branches; 30 of 30 and 20 of 20 | `signoff run --only coverage,mutants` |
 | reduced outline | signs off with the same targets | not built | open |
 
@@ -78,11 +79,13 @@ the IHP SG13G2 kit.
 - Routing. The placed design still overflows global routing. The causes found
   so far and their fixes are in runs/congestion.rst (tie cells, the Metal5
   strap vias, the via pads over the SRAMs, the shared write bus); the last
-  placement-stage figure is 6,861 overflow at 64.5% demand (commit b5b62b8).
+  placement-stage figure is 6,860 overflow at 61.4% demand (commit d63e1bb),
+  almost all of it below the top of the SRAM array.
   The flow does not start detailed routing on an overflowed route, so there
   is no routed database, GDS, full sign-off run, IR drop, DRC or LVS yet.
-- Setup after the clock tree, -1.199 ns at the slow corner, is to be repaired
-  in the routing stages.
+- Setup after the clock tree, -0.612 ns at the slow corner, and one hold
+  endpoint at -0.044 ns at the fast corner are to be repaired in the routing
+  stages.
 - The cell count is 1.5 times the estimate at the smallest template count the
   requirements allow.
 - The RTL is not frozen, and the reduced outline, hand-off views, abstracts,
