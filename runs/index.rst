@@ -90,12 +90,12 @@ corner (hold).
      - 6,860
      - not routed
      - 763 k um2, 52.6%
-   * - d63e1bb, scan chains and clock tree (back end)
-     - clock tree
-     - -0.612
+   * - d63e1bb, scan chains, clock tree, global route (back end)
+     - global route, stopped on overflow
+     - -0.612 after the tree
      - -4.666
      - -0.044 (one endpoint)
-     - not finished at the stop
+     - 16,265 after 30 rounds, 73.6% demand
      - not routed
      - 65,252 instances
    * - pair write registers held at the channel mouths (congestion)

@@ -80,7 +80,8 @@ the IHP SG13G2 kit.
   so far and their fixes are in runs/congestion.rst (tie cells, the Metal5
   strap vias, the via pads over the SRAMs, the shared write bus); the last
   placement-stage figure is 6,860 overflow at 61.4% demand (commit d63e1bb),
-  almost all of it below the top of the SRAM array.
+  almost all of it below the top of the SRAM array. After the clock tree the
+  back end's global route stopped on 16,265 overflow at 73.6% demand.
   The flow does not start detailed routing on an overflowed route, so there
   is no routed database, GDS, full sign-off run, IR drop, DRC or LVS yet.
 - Setup after the clock tree, -0.612 ns at the slow corner, and one hold
