@@ -1,11 +1,10 @@
 Codling-BHD design review
 =========================
 
-The plan was reviewed before design work by engineers who had no part in it
-and who were given only the requirements and the plan. Each finding below
-comes with a concrete failing case. A second reading of the plan against the
-requirements added R11 and R12. Every finding was fixed in the plan and the
-specification, and nothing was waived.
+The plan was reviewed before design work against the requirements alone.
+Each finding below comes with a concrete failing case. A second reading of
+the plan against the requirements added R11 and R12. Every finding was fixed
+in the plan and the specification, and nothing was waived.
 
 The last column names the testbench run (``+case=NAME``), assertion or flow
 run that covers the finding. The runs are in the testbench, the assertions in

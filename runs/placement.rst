@@ -2,8 +2,9 @@ Placement and setup at the slow corner
 ======================================
 
 All runs are timing-driven global placement of the 24-template scan netlist
-in the 1,903.20 x 1,464.00 um outline, slow corner with OCV derates and
-0.25 ns of uncertainty, ideal clocks, placement parasitics. The issue's bar
+in the derived outline (1,903.20 x 1,464.00 um, and 1,934.40 x 1,488.00 um from
+commit d63e1bb on), slow corner with OCV derates and
+0.25 ns of uncertainty, ideal clocks, placement parasitics. The bar for placement
 is a WNS no worse than -0.42 ns (5% of the period).
 
 The first placement without sizing read -4.26 ns (at 32 templates in the
@@ -60,7 +61,7 @@ repair runs until it converges.
      - -0.594
      - 763,282 um2, 52.6%
 
-The last three rows meet the issue's bar. Between them the running-average
+The last three rows meet that bar. Between them the running-average
 update read -0.730 ns once the grid changed the placement (subtract, shift
 and add in one cycle), and the add moved to the write-back stage. The worst
 paths now end in the template accumulators and the lane hit registers,
