@@ -86,3 +86,9 @@ overflow against 6,860, with Metal4 worse in the channels) and was taken out.
 What is left lies almost all below the top of the array (6,414 of 6,860):
 nets that cross the array on Metal5, and the channels' vertical tracks. The
 flow does not start detailed routing on an overflowed route.
+
+After the clock tree of the d63e1bb placement, the global-route stage (30
+rounds, the flow's adjustments) stopped on 16,265 overflow at 73.6% demand.
+The same database routed with Metal2 at 0.5 and Metal3 at 0.35 left 8,920.
+That run only measured the lever; the stage's settings are unchanged, because
+the lower adjustments cost detailed-routing time that was not measured.
