@@ -17,8 +17,8 @@ exists yet. The open items below say what is missing and why.
 
 Figures come from the runs named in the last column (records in runs/). The
 RTL, bench and placement figures are from commit d63e1bb, whose RTL, outline
-and placement script the head of main keeps; later commits change documents
-and records only.
+and placement script the head of main keeps; later commits change documents,
+records and an SDC comment only.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -48,7 +48,9 @@ bash .ci/run
 lock, design, bench and mutants, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
-floorplan check. It ends with a line `N passed, N failed`. `make signoff`
+floorplan check. It ends with a line `N passed, N failed`. From a fresh clone
+with an empty HOME it took about 12 minutes and gave `4 passed, 0 failed`
+(commit fc403d6). `make signoff`
 rebuilds everything from a clean checkout to GDS and runs the whole sign-off
 and the project's own checks (scan shift, four-state reset, port-register
 clocks, TopMetal2).
