@@ -25,6 +25,8 @@ We tried four changes that did not help before we found the causes:
   lane rows before global placement: 119,430 overflow, slack -0.196 ns. The
   matcher band was not the main source.
 - Metal1 for signals: 108,080 overflow.
+- Soft placement blockages over each channel below its mouth: detailed
+  placement then failed on one register (DPL-0036), so no figure.
 
 Reading the congestion report by position showed two thirds of the overflow
 below the top of the SRAM array, in the channels and over the macros, and
