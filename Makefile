@@ -112,3 +112,4 @@ clean-flow:
 # BACK END AND CHECKS
 include flow/backend.mk
 include flow/checks.mk
+include flow/handoff.mk
