@@ -35,6 +35,24 @@ proc by_y {a b} {
     return [expr {[lindex $a 2] - [lindex $b 2]}]
 }
 
+# Within a half band the flops run in columns 40 um wide, up one column and down the next. Sorted by x alone,
+# the flops of an SRAM channel zigzag over hundreds of microns of its height.
+proc serpentine {members direction} {
+    set column_width [expr {round(40.0 * [[ord::get_db_block] getDefUnits])}]
+    set keyed {}
+    foreach member $members {
+        set column [expr {[lindex $member 1] / $column_width}]
+        set step [expr {$direction > 0 ? $column : -$column}]
+        set y [expr {$column % 2 == 0 ? [lindex $member 2] : -[lindex $member 2]}]
+        lappend keyed [list $step $y $member]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
 # CHAIN ORDER
 # Flops are cut into horizontal bands of equal count, one chain a band. Each chain runs west along the upper half
 # of its band and back east along the lower half, so that both of its ends lie near the east scan pins.
@@ -53,8 +71,8 @@ for {set band 0} {$band < $chain_count} {incr band} {
     set length [expr {$base_length + ($band < $longer_chains ? 1 : 0)}]
     set members [lrange $located $start [expr {$start + $length - 1}]]
     set half [expr {$length / 2}]
-    set lower [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+    set lower [serpentine [lrange $members 0 [expr {$half - 1}]] 1]
+    set upper [serpentine [lrange $members $half end] -1]
     lappend bands [concat $upper $lower]
     incr start $length
 }
@@ -120,8 +138,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $in_net
 
     set order 0
+    set link_length 0
+    set last_point [list $x $y]
     foreach entry [dict get $chains $chain] {
         set inst [lindex $entry 0]
+        lassign $last_point last_x last_y
+        set link_length [expr {$link_length + abs([lindex $entry 1] - $last_x) + abs([lindex $entry 2] - $last_y)}]
+        set last_point [lrange $entry 1 2]
         [$inst findITerm SCD] connect $previous
         set previous [[$inst findITerm Q] getNet]
         puts $chain_file "$chain $order [string map {\\ {}} [$inst getName]]"
@@ -138,6 +161,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lassign [pin_center $out_port] x y
     buffer_between "scan_out_buffer\[$chain\]" $previous $out_net [expr {$x - 20000}] $y
+    puts [format "chain %d: %.0f um of links" $chain [expr {$link_length / double([$block getDefUnits])}]]
     puts "chain $chain: $order flops, first [[lindex [dict get $chains $chain] 0 0] getName], last [[lindex [dict get $chains $chain] end 0] getName]"
 }
 close $chain_file
