@@ -25,6 +25,21 @@ SHELL := /bin/bash
 all: flow
 flow: check-place check-floorplan
 
+# SOURCE STAMPS
+# Stages depend on the checksums of their sources, not on their dates. A stamp is rewritten only when a checksum
+# differs. A missing stamp takes the date of its newest source, to avoid redoing a build made before the stamps.
+# Every stamp recipe starts with + and also runs under make -n. A dry run would otherwise take each stamp as
+# changed and list every stage.
+# The temporary file is named for the shell's process, because parallel sessions can share one build.
+STAMPS := $(BUILD)/stamps
+STAMP = mkdir -p $(@D) && new=$@.$$$$ && sha256sum $(1) > $$new && \
+	if [ ! -e $@ ]; then touch -r $$(ls -t $(1) | head -n 1) $$new && mv $$new $@; \
+	elif cmp -s $$new $@; then rm $$new; \
+	else mv $$new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # SRAM VIEWS
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
@@ -38,7 +53,10 @@ $(BUILD)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(RTL) flow/config.mk flow/codling_bhd_func.sdc | $(SRAM_LIBS)
+$(STAMPS)/synth.sha256: FORCE
+	+@$(call STAMP,$(RTL) flow/config.mk flow/codling_bhd_func.sdc)
+
+$(BUILD)/1_synth.odb: $(STAMPS)/synth.sha256 | $(SRAM_LIBS)
 	mkdir -p $(BUILD)/logs
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -51,29 +69,47 @@ floorplan: $(BUILD)/2_1_floorplan.odb
 macros: $(BUILD)/2_2_macros.odb
 pins: $(BUILD)/2_3_pins.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl $(FLOW_INPUTS)
+$(STAMPS)/floorplan.sha256: FORCE
+	+@$(call STAMP,flow/floorplan.tcl $(FLOW_INPUTS))
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(call STAGE,flow/floorplan.tcl)
 
-$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb flow/macro_place.tcl $(FLOW_INPUTS)
+$(STAMPS)/macro_place.sha256: FORCE
+	+@$(call STAMP,flow/macro_place.tcl $(FLOW_INPUTS))
+
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb $(STAMPS)/macro_place.sha256
 	$(call STAGE,flow/macro_place.tcl)
 
-$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.tcl flow/pin_table.tcl $(FLOW_INPUTS)
+$(STAMPS)/pins.sha256: FORCE
+	+@$(call STAMP,flow/pins.tcl flow/pin_table.tcl $(FLOW_INPUTS))
+
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb $(STAMPS)/pins.sha256
 	$(call STAGE,flow/pins.tcl)
 
 # SCAN AND POWER GRID
 scan: $(BUILD)/2_4_scan.odb
 grid: $(BUILD)/2_5_grid.odb
 
-$(BUILD)/2_4_scan.odb: $(BUILD)/2_3_pins.odb flow/scan_replace.tcl $(FLOW_INPUTS)
+$(STAMPS)/scan_replace.sha256: FORCE
+	+@$(call STAMP,flow/scan_replace.tcl $(FLOW_INPUTS))
+
+$(BUILD)/2_4_scan.odb: $(BUILD)/2_3_pins.odb $(STAMPS)/scan_replace.sha256
 	$(call STAGE,flow/scan_replace.tcl)
 
-$(BUILD)/2_5_grid.odb: $(BUILD)/2_4_scan.odb flow/power_grid.tcl $(FLOW_INPUTS)
+$(STAMPS)/power_grid.sha256: FORCE
+	+@$(call STAMP,flow/power_grid.tcl $(FLOW_INPUTS))
+
+$(BUILD)/2_5_grid.odb: $(BUILD)/2_4_scan.odb $(STAMPS)/power_grid.sha256
 	$(call STAGE,flow/power_grid.tcl)
 
 # PLACEMENT
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb: $(BUILD)/2_5_grid.odb flow/global_place.tcl $(FLOW_INPUTS)
+$(STAMPS)/global_place.sha256: FORCE
+	+@$(call STAMP,flow/global_place.tcl $(FLOW_INPUTS))
+
+$(BUILD)/3_place.odb: $(BUILD)/2_5_grid.odb $(STAMPS)/global_place.sha256
 	$(call STAGE,flow/global_place.tcl)
 
 # CHECKS

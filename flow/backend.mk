@@ -19,32 +19,53 @@ final: $(BUILD)/6_final.gds
 eco: $(BUILD)/7_eco.odb
 
 # SCAN CHAINS
-$(BUILD)/4_1_scan.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_place.odb flow/4_1_scan_stitch.tcl $(BACKEND_INPUTS)
+$(STAMPS)/4_1_scan_stitch.sha256: FORCE
+	+@$(call STAMP,flow/4_1_scan_stitch.tcl $(BACKEND_INPUTS))
+
+$(BUILD)/4_1_scan.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_place.odb $(STAMPS)/4_1_scan_stitch.sha256
 	$(call BACKEND_STAGE,4_1_scan_stitch)
 
 # CLOCK TREE
-$(BUILD)/4_2_cts.odb: $(BUILD)/4_1_scan.odb flow/4_2_cts.tcl $(BACKEND_INPUTS)
+$(STAMPS)/4_2_cts.sha256: FORCE
+	+@$(call STAMP,flow/4_2_cts.tcl $(BACKEND_INPUTS))
+
+$(BUILD)/4_2_cts.odb: $(BUILD)/4_1_scan.odb $(STAMPS)/4_2_cts.sha256
 	$(call BACKEND_STAGE,4_2_cts)
 
 # ROUTING
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_cts.odb flow/5_1_global_route.tcl flow/backend_images.tcl $(BACKEND_INPUTS)
+$(STAMPS)/5_1_global_route.sha256: FORCE
+	+@$(call STAMP,flow/5_1_global_route.tcl flow/backend_images.tcl $(BACKEND_INPUTS))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_cts.odb $(STAMPS)/5_1_global_route.sha256
 	$(call BACKEND_STAGE,5_1_global_route)
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/5_2_detail_route.tcl $(BACKEND_INPUTS)
+$(STAMPS)/5_2_detail_route.sha256: FORCE
+	+@$(call STAMP,flow/5_2_detail_route.tcl $(BACKEND_INPUTS))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/5_2_detail_route.sha256
 	$(call BACKEND_STAGE,5_2_detail_route)
 
 # FILL AND FINAL VIEWS
-$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_route.odb flow/6_1_fill.tcl $(BACKEND_INPUTS)
+$(STAMPS)/6_1_fill.sha256: FORCE
+	+@$(call STAMP,flow/6_1_fill.tcl $(BACKEND_INPUTS))
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/5_2_route.odb $(STAMPS)/6_1_fill.sha256
 	$(call BACKEND_STAGE,6_1_fill)
 
+$(STAMPS)/6_2_final.sha256: FORCE
+	+@$(call STAMP,flow/6_2_final.tcl $(BACKEND_INPUTS))
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/6_1_fill.odb \
-		flow/6_2_final.tcl $(BACKEND_INPUTS)
+		$(STAMPS)/6_2_final.sha256
 	$(call BACKEND_STAGE,6_2_final)
 
 # ECO
+$(STAMPS)/7_eco.sha256: FORCE
+	+@$(call STAMP,flow/7_eco.tcl $(BACKEND_INPUTS))
+
 # The round starts from the final database and writes the final views again in place. Its own database is
 # touched last, so that the rewritten views do not make it look out of date.
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.gds flow/7_eco.tcl $(BACKEND_INPUTS)
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.gds $(STAMPS)/7_eco.sha256
 	$(call BACKEND_STAGE,7_eco)
 	$(call BACKEND_STAGE,6_2_final,FINAL_SOURCE=7_eco)
 	touch $@

@@ -29,23 +29,38 @@ $(HANDOFF)/codling_bhd.gds: $(HANDOFF_GDS) $(HANDOFF_READY)
 	cp $< $@
 
 # ABSTRACT AND NETLIST
-$(HANDOFF)/codling_bhd.lef $(HANDOFF)/codling_bhd.v &: $(HANDOFF_READY) flow/8_1_abstract.tcl
+$(STAMPS)/8_1_abstract.sha256: FORCE
+	+@$(call STAMP,flow/8_1_abstract.tcl)
+
+$(HANDOFF)/codling_bhd.lef $(HANDOFF)/codling_bhd.v &: $(HANDOFF_READY) $(STAMPS)/8_1_abstract.sha256
 	$(call HANDOFF_STAGE,8_1_abstract)
 
 # PARASITICS
-$(HANDOFF)/codling_bhd_%.spef: $(HANDOFF_READY) flow/8_2_parasitics.tcl
+$(STAMPS)/8_2_parasitics.sha256: FORCE
+	+@$(call STAMP,flow/8_2_parasitics.tcl)
+
+$(HANDOFF)/codling_bhd_%.spef: $(HANDOFF_READY) $(STAMPS)/8_2_parasitics.sha256
 	$(call HANDOFF_STAGE,8_2_parasitics,HANDOFF_CORNER=$*,_$*)
 
 # TIMING MODELS
+$(STAMPS)/8_3_timing_model.sha256: FORCE
+	+@$(call STAMP,flow/8_3_timing_model.tcl flow/codling_bhd_func.sdc)
+
 # One session for each corner, because a session with both corners loaded gives every model the slow corner's
 # clock-to-output.
-$(HANDOFF)/codling_bhd_%.lib: $(HANDOFF_READY) $(call HANDOFF_SPEF,%) flow/8_3_timing_model.tcl \
-		flow/codling_bhd_func.sdc | $(SRAM_LIBS)
+$(HANDOFF)/codling_bhd_%.lib: $(HANDOFF_READY) $(call HANDOFF_SPEF,%) $(STAMPS)/8_3_timing_model.sha256 \
+		| $(SRAM_LIBS)
 	$(call HANDOFF_STAGE,8_3_timing_model,HANDOFF_CORNER=$*,_$*)
 
 # CONSTRAINTS
+# A stamp from a pattern rule would otherwise be deleted after the run as an intermediate file.
+.NOTINTERMEDIATE: $(STAMPS)/8_4_constraints_%.sha256
+
+$(STAMPS)/8_4_constraints_%.sha256: FORCE
+	+@$(call STAMP,flow/8_4_constraints.tcl flow/codling_bhd_$*.sdc flow/open_design.tcl)
+
 $(HANDOFF)/codling_bhd_%.sdc: $(HANDOFF_READY) $(call HANDOFF_SPEF,slow) $(call HANDOFF_SPEF,fast) \
-		flow/8_4_constraints.tcl flow/codling_bhd_%.sdc flow/open_design.tcl | $(SRAM_LIBS)
+		$(STAMPS)/8_4_constraints_%.sha256 | $(SRAM_LIBS)
 	$(call HANDOFF_STAGE,8_4_constraints,HANDOFF_MODE=$*,_$*)
 
 # PIN COMPARISON
