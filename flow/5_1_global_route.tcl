@@ -11,15 +11,26 @@ file mkdir $build_dir/../backend
 # ROUTING RESOURCES
 # Signals stay on Metal2 to Metal5. Metal2 and Metal3 keep most of their tracks free for pin access, which more than
 # halves detailed routing time on this kit.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# TopMetal1 is in the range with no capacity, because the router blocks Metal5 over the SRAMs when Metal5 is the
+# top of the range.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# A route on TopMetal1 counts as overflow, so that no signal is ever left there.
 proc route_overflow {log} {
+    set top_demand ""
     foreach line [split $log \n] {
+        if {[regexp {^TopMetal1\s+(\d+)\s+(\d+)\s} $line -> resource top_demand]} {
+            continue
+        }
         if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} {
-            return $overflow
+            if {$top_demand eq ""} {
+                error "no TopMetal1 row in the global router's congestion table"
+            }
+            return [expr {$overflow + $top_demand}]
         }
     }
     error "no congestion table in the global router's log"

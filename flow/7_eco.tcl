@@ -40,7 +40,10 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 remove_fillers
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# TopMetal1 is in the range with no capacity, because the router blocks Metal5 over the SRAMs when Metal5 is the
+# top of the range.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

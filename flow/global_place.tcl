@@ -5,10 +5,40 @@ set_dont_use $::env(DONT_USE_CELLS)
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# CHANNEL KEEP-OUTS
+# The channels are routing space for the SRAM buses. Logic that the placer spread into them joined cells in other
+# channels across the array, on the only layer free there. Each channel keeps 25 um of rows along both pin edges
+# for the read gates and tie cells, and rows across its whole width in the top 80 um, its mouth. The middle below
+# the mouth is blocked.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set banks [concat [masters_of RM_IHPSG13_1P_512x64_c2_bm_bist] [masters_of RM_IHPSG13_1P_256x64_c2_bm_bist]]
+set pin_strip 25.0
+set mouth_depth 80.0
+set blocked_area 0
+for {set pair 0} {$pair < 4} {incr pair} {
+    set left [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set right [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
+    set x0 [expr {[$left xMax] + round(($macro_halo + $pin_strip) * $dbu)}]
+    set x1 [expr {[$right xMin] - round(($macro_halo + $pin_strip) * $dbu)}]
+    set y0 [$left yMin]
+    set y1 [expr {[$left yMax] - round($mouth_depth * $dbu)}]
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    set blocked_area [expr {$blocked_area + double($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "channel %d keep-out x %.2f .. %.2f, y %.2f .. %.2f" $pair [expr {$x0 / double($dbu)}] \
+        [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+# ROUTING LAYERS
+# Signals stay on Metal2 to Metal5. The global router blocks the layer above a macro's obstructions when that
+# layer is the top of the routing range, which took Metal5 over the SRAMs away, 30% of its tracks. TopMetal1
+# therefore joins the range with no capacity at all.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+
 # GLOBAL PLACEMENT
-# The target density stays 15 points above the row utilization, and at least 60%, so that the matcher keeps room
-# for its broadcast wiring.
-set_routing_layers -signal Metal2-Metal5
+# The target density stays 10 points above the utilization of the rows left open, and at least 60%, so that the
+# matcher keeps room for its broadcast wiring.
 set cell_area 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -16,12 +46,12 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
     }
 }
-set row_area 0
+set row_area [expr {-$blocked_area}]
 foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
-set density [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.15))}]
+set density [expr {min(0.95, max(0.60, $cell_area / $row_area + 0.10))}]
 puts "row utilization [format %.1f [expr {100.0 * $cell_area / $row_area}]]%, target density [format %.2f $density]"
 
 # Timing-driven placement stops in the resizer's rebuffering (RSZ-2008, wire step options empty) on some of the
