@@ -286,8 +286,11 @@ die less a margin of 4.8 um at the west and east edges and 7.56 um at the
 south and north edges, so its area is (W - 9.6)(H - 15.12) - (W/4)(H/3).
 
 The outline is derived from the floorplan netlist after scan replacement, at
-24 templates and the RTL of the commit that set these figures (run recorded in
-runs/, Outline).
+24 templates and the frozen RTL (run recorded in runs/, Outline).
+
+The RTL is frozen. Its content is that of commit c2e29ef, from which the
+figures below were derived. A later RTL change needs a reason from a report,
+a review or a failing test, and the outline is then derived again.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +319,12 @@ which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
 
 - SRAM array in the south. The eight macros stand rotated as 784 um columns in
   four face-to-face pairs (banks 0 and 1, 2 and 3, 4 and 5, bank 6 and the
-  mask), pins facing a vertical channel in each pair. Bank channels are about
-  60 um and the bank 6 and mask channel about 95 um. The read-data gates and
-  the tie cells are placed in the channels beside the SRAM pins.
+  mask), pins facing a vertical channel in each pair. The array spans the
+  core, so the channels are about 100 um wide and the bank 6 and mask channel
+  about 135 um. Rows stay open in a 25 um strip along each pin edge, for the
+  read-data gates and the tie cells beside the SRAM pins, and across the top
+  80 um of each channel, its mouth. The middle of each channel below the mouth
+  is a placement keep-out and carries only routing.
 - Logic band above the array. The pair unit sits at its west end, between
   the near pins and the far pins. The matcher fills the middle, with lanes in
   rows and templates in columns, so that each template's 65 bound and enable
@@ -337,6 +343,9 @@ which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
   macro's VDD! band. Nothing is drawn on TopMetal2, which belongs to the chip.
   Static IR drop stays under 3% on each rail.
 - Routing. Signals use Metal2 to Metal5. Over the SRAMs only Metal5 is free.
+  The global router would block Metal5 over the SRAMs as the top layer of its
+  range, so its range runs to TopMetal1 with no TopMetal1 capacity, and the
+  global-route stage fails on any use of it.
 
 In the reduced outline, west, north, notch and east pins keep their coordinates,
 south pins move north with the edge in the same order, and the SRAM array

@@ -73,12 +73,12 @@ signoff: $(FINAL_VIEWS)
 	test $$failed -eq 0
 
 # CI
-CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 CI_EARLY = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.odb --out build/signoff/early
 
 ci:
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
-	$(call STEP,signoff lock design bench mutants,$(call SIGNOFF_VERDICT,$(CI_SIGNOFF),ci_signoff,PASS|OPEN|PARTIAL)); \
+	$(call STEP,signoff lock design bench mutants coverage,$(call SIGNOFF_VERDICT,$(CI_SIGNOFF),ci_signoff,PASS|OPEN|PARTIAL)); \
 	$(call STEP,flow through global placement,$(MAKE) --no-print-directory check-place); \
 	$(call STEP,signoff early,$(call SIGNOFF_VERDICT,$(CI_EARLY),ci_early,PASS|OPEN|PARTIAL)); \
 	$(call STEP,floorplan check,$(MAKE) --no-print-directory check-floorplan); \
