@@ -94,3 +94,82 @@ rounds, the flow's adjustments) stopped on 16,265 overflow at 73.6% demand.
 The same database routed with Metal2 at 0.5 and Metal3 at 0.35 left 8,920.
 That run only measured the lever; the stage's settings are unchanged, because
 the lower adjustments cost detailed-routing time that was not measured.
+
+Metal5 over the SRAMs, and logic in the channels
+------------------------------------------------
+
+Sorting the overflowed cells of the d63e1bb-style placement by position showed
+that 5,153 of 6,352 lay in horizontal cells over the SRAMs, 1,846 of them with
+no capacity at all. Two faults made them.
+
+The global router gave Metal5 over the SRAMs no tracks. It blocks the layer
+above a macro's obstructions when that layer is the top of its routing range,
+and Metal5 is. With the range ending at TopMetal1, Metal5 has 720,100 tracks
+in place of 505,708. Removing every Metal5 pad and via of the grid over the
+SRAMs had only raised it to 413,401 with the flow's adjustments, so the grid
+was not the cause. The stages now give the router Metal2 to TopMetal1 with an
+adjustment of 1.0 on TopMetal1, which leaves it no capacity, and the
+global-route stage counts any TopMetal1 demand as overflow::
+
+    Metal5     Horizontal     505708        505708          0.00%    (range up to Metal5)
+    Metal5     Horizontal     720100        720100          0.00%    (range up to TopMetal1)
+
+The nets that crossed the array joined cells in different channels at the
+height of the SRAM pins: the pair write registers' load enables, the address
+selects and buffers of the updater, which the placer had drawn down the last
+channel. The placer spreads logic over every open row, and the channels were
+a fifth of them. The middle of each channel below an 80 um mouth is now a
+placement keep-out, and 25 um strips along the pin edges keep the read gates
+and tie cells beside their pins.
+
+Two other attempts were worse and were dropped:
+
+- The updater's and the pair registers' flops held at the band's bottom and
+  the channel mouths during global placement (25,855 overflow). The placer
+  left holes around the held flops and moved the updater's logic into the
+  channels beside them.
+- The pair registers and their enables moved to the mouths after global
+  placement: slack fell to -0.992 ns.
+
+Seeding the matcher's compare cones in the plan's grid of template columns and
+lane rows before a second global placement changed little (6,352 overflow
+against 6,860, 61.3% demand); the placer did not keep the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - demand
+     - overflow
+     - placed WNS
+   * - d63e1bb placement
+     - 61.4%
+     - 6,860
+     - -0.147 ns
+   * - matcher grid seed
+     - 61.3%
+     - 6,352
+     - -0.188 ns
+   * - updater and pair flops held
+     - 70.8%
+     - 25,855
+     - -0.109 ns
+   * - channel keep-outs (25 um strips, 80 um mouth)
+     - 62.9%
+     - 3,668
+     - -0.101 ns
+   * - same, routed up to TopMetal1 (commit 9e6d933)
+     - 52.6%
+     - 762
+     - -0.063 ns
+
+After the clock tree of the 9e6d933 placement the global-route stage stopped on
+2,623 overflow at 61.0% demand (16,265 at 73.6% for d63e1bb). Slack after the
+tree was -0.050 ns at the slow corner and hold met at both corners. What is
+left lies in the logic band, over the matcher, in both directions::
+
+    Metal2          109041         87037           79.82%             1 /  3 / 309
+    Metal3          232201        183549           79.05%             2 /  1 / 422
+    Metal4          265191        184175           69.45%             1 /  4 / 1103
+    Metal5          583508        271165           46.47%             3 /  1 / 789
+    Total          1189941        725926           61.01%             7 /  9 / 2623
