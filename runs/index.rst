@@ -106,3 +106,43 @@ corner (hold).
      - 8,407
      - not routed
      - taken out
+   * - matcher compare cones seeded in the plan's grid (congestion)
+     - global placement
+     - -0.188
+     - -1.197
+     - not read
+     - 6,352
+     - not routed
+     - dropped
+   * - updater and pair flops held in the band (congestion)
+     - global placement
+     - -0.109
+     - -0.754
+     - not read
+     - 25,855
+     - not routed
+     - dropped
+   * - channel keep-outs, routing range to TopMetal1, commit 9e6d933 (congestion)
+     - global placement
+     - -0.063
+     - -0.437
+     - not read
+     - 762, 52.6% demand
+     - not routed
+     - 51.3% of open rows
+   * - 9e6d933, serpentine scan chains, clock tree, global route (congestion)
+     - global route, stopped on overflow
+     - -0.050 after the tree
+     - -0.182
+     - +0.034
+     - 2,623 after 30 rounds, 61.0% demand
+     - not routed
+     - 
+   * - same database, adjustments 0.45, 0.3, 0.1 (congestion)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 0, 45.5% demand
+     - not routed
+     - 
