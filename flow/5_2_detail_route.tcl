@@ -11,10 +11,11 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# Nothing is routed above Metal5, which stays free with TopMetal1 for the grid.
+# Nothing is routed above Metal5, which stays free with TopMetal1 for the grid. The global route's range ran to
+# TopMetal1 at no capacity, so the range is set back here.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 proc route {} {
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-        -output_drc $::report_dir/5_2_route_drc.rpt -output_maze $::build_dir/../backend/5_2_maze.log \
+    detailed_route -output_drc $::report_dir/5_2_route_drc.rpt -output_maze $::build_dir/../backend/5_2_maze.log \
         -drc_report_iter_step 5 -verbose 1
 }
 route
