@@ -93,9 +93,9 @@ global_route -end_incremental -congestion_report_file $report_dir/7_eco_congesti
 
 # DETAILED ROUTE
 set_thread_count 8
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 proc route {} {
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-        -output_drc $::report_dir/7_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::report_dir/7_eco_drc.rpt -verbose 1
 }
 route
 set round 0
