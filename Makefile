@@ -1,13 +1,16 @@
 # SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
-BUILD ?= build/flow
+# OUTLINE=reduced builds the outline less the south strip, by default in build/reduced.
+OUTLINE ?= base
+BUILD ?= $(if $(filter base,$(OUTLINE)),build/flow,build/$(OUTLINE))
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 SYNTH_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/codling_bhd/base
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_INPUTS := flow/config.mk flow/codling_bhd_func.sdc flow/open_design.tcl flow/outline.tcl
 
 export THREADS
+export OUTLINE
 export FLOW_HOME
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export PROJECT_DIR := $(CURDIR)
@@ -72,7 +75,13 @@ pins: $(BUILD)/2_3_pins.odb
 $(STAMPS)/floorplan.sha256: FORCE
 	+@$(call STAMP,flow/floorplan.tcl $(FLOW_INPUTS))
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb $(STAMPS)/floorplan.sha256
+# The floorplan is redone when a build folder changes outline. A folder without a record was built as the base,
+# so its record is dated to the epoch to avoid redoing it.
+$(STAMPS)/outline: FORCE
+	+@mkdir -p $(@D) && if [ ! -e $@ ]; then echo base > $@ && touch -d @0 $@; fi && \
+	if [ "$$(cat $@)" != "$(OUTLINE)" ]; then echo $(OUTLINE) > $@; fi
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb $(STAMPS)/floorplan.sha256 $(STAMPS)/outline
 	$(call STAGE,flow/floorplan.tcl)
 
 $(STAMPS)/macro_place.sha256: FORCE

@@ -86,7 +86,7 @@ foreach inst $macros {
     if {[$box xMin] % round($site_width * $dbu) || [$box yMin] % round($row_height * $dbu)} {
         fail "macro $name is off the site and row grid"
     }
-    if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > round($die_width * $dbu) || [$box yMax] > round($die_height * $dbu)} {
+    if {[$box xMin] < 0 || [$box yMin] < round($die_bottom * $dbu) || [$box xMax] > round($die_width * $dbu) || [$box yMax] > round($die_height * $dbu)} {
         fail "macro $name lies outside the die"
     }
     if {[$box xMax] > round($notch_x * $dbu) && [$box yMax] > round($notch_y * $dbu)} {

@@ -9,16 +9,17 @@ repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers
 
 # DIE AND CORE
+set core_bottom [expr {$die_bottom + $core_margin_y}]
 set die_outline [list \
-    0 0 \
-    $die_width 0 \
+    0 $die_bottom \
+    $die_width $die_bottom \
     $die_width $notch_y \
     $notch_x $notch_y \
     $notch_x $die_height \
     0 $die_height]
 set core_outline [list \
-    $core_margin_x $core_margin_y \
-    [expr {$die_width - $core_margin_x}] $core_margin_y \
+    $core_margin_x $core_bottom \
+    [expr {$die_width - $core_margin_x}] $core_bottom \
     [expr {$die_width - $core_margin_x}] [expr {$notch_y - $core_margin_y}] \
     [expr {$notch_x - $core_margin_x}] [expr {$notch_y - $core_margin_y}] \
     [expr {$notch_x - $core_margin_x}] [expr {$die_height - $core_margin_y}] \
@@ -27,11 +28,18 @@ initialize_floorplan -die_area $die_outline -core_area $core_outline -site CoreS
 
 # ROUTING TRACKS
 # The platform's tracks miss the cells' pin grid. Metal1 to Metal5 follow the site width and the 0.42 um pitch.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+# Track offsets count from the die's lower left corner. They are taken back to the base origin, so that the
+# reduced outline keeps the base track grid.
+proc track_offset {offset pitch} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set shifted [expr {(round($offset * $dbu) - round($::die_bottom * $dbu)) % round($pitch * $dbu)}]
+    return [expr {$shifted / double($dbu)}]
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset [track_offset 0.0 0.42] -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset [track_offset 1.46 2.28] -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset [track_offset 2.0 4.0] -y_pitch 4.0
 
 # REPORT
 set block [ord::get_db_block]

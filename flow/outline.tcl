@@ -31,3 +31,24 @@ set macro_halo 4.8
 # REDUCED OUTLINE
 # West and east pins stay above this height, the top of the array once the south strip is taken.
 set reduced_strip 64.26
+
+# VARIANT
+# The reduced outline is drawn in the base coordinates, with its die starting at the top of the strip. The notch
+# and every west, north, notch and east pin then keep their base coordinates.
+set outline_name base
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+    set outline_name $::env(OUTLINE)
+}
+switch $outline_name {
+    base {
+        set die_bottom 0.0
+        set start_utilization 44.0
+    }
+    reduced {
+        set die_bottom $reduced_strip
+        set start_utilization 48.0
+    }
+    default {
+        error "unknown outline $outline_name, expected base or reduced"
+    }
+}

@@ -90,7 +90,7 @@ foreach entry $placed {
     switch $edge {
         west        { set location [list [expr {$pin_depth / 2}] $along] }
         east        { set location [list [expr {$die_width - $pin_depth / 2}] $along] }
-        south       { set location [list $along [expr {$pin_depth / 2}]] }
+        south       { set location [list $along [expr {$die_bottom + $pin_depth / 2}]] }
         north       { set location [list $along [expr {$die_height - $pin_depth / 2}]] }
         notch_floor { set location [list [snap [expr {$notch_x + $offset}] $step] [expr {$notch_y - $pin_depth / 2}]] }
         notch_side  { set location [list [expr {$notch_x - $pin_depth / 2}] [snap [expr {$notch_y + $offset}] $step]] }

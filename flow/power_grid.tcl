@@ -32,12 +32,13 @@ foreach inst [$block getInsts] {
 }
 set strap_width 2.0
 set strap_pitch [expr {14 * $row_height}]
-set first_rail [expr {int(ceil(($macro_top + $macro_halo + $strap_pitch / 2.0 - $core_margin_y) / $row_height))}]
+set core_bottom [expr {$die_bottom + $core_margin_y}]
+set first_rail [expr {int(ceil(($macro_top + $macro_halo + $strap_pitch / 2.0 - $core_bottom) / $row_height))}]
 if {$first_rail % 2 == 0} {
     incr first_rail
 }
 set strap_offset [expr {$first_rail * $row_height}]
-set strap_count [expr {int(($die_height - 2 * $core_margin_y - $strap_offset) / $strap_pitch)}]
+set strap_count [expr {int(($die_height - $core_margin_y - $core_bottom - $strap_offset) / $strap_pitch)}]
 add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -spacing [expr {$row_height - $strap_width}] \
     -pitch $strap_pitch -offset $strap_offset -number_of_straps $strap_count
 # A strap and its rail overlap along their whole length, and a full via stack there left Metal2 to Metal4

@@ -34,10 +34,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# DIE
+# The figures below are taken from the outline script, so the database must have been built with the same outline.
+set die [$block getDieArea]
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+foreach value $die_box expected [list 0.0 $die_bottom $die_width $die_height] {
+    if {abs($value - $expected) > 0.001} {
+        fail "die ([join $die_box {, }]) is not the $outline_name outline"
+        break
+    }
+}
+
 # UTILIZATION
 # Standard-cell area over the core polygon less the SRAMs.
-# Fill cells are left out. The outline's 44% holds for the scan netlist at the floorplan; placement, the
-# clock tree and repair add cells, so later databases get a wider band.
+# Fill cells are left out. The outline's starting utilization (44% base, 48% reduced) holds for the scan netlist
+# at the floorplan. Placement, the clock tree and repair add cells, so later databases get a wider band.
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
@@ -46,16 +57,17 @@ foreach inst $cells {
     }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization_band {40.0 60.0}
+set utilization_band [list [expr {$start_utilization - 4.0}] [expr {$start_utilization + 16.0}]]
 if {[string match *2_4_scan.odb $database]} {
-    set utilization_band {43.0 45.0}
+    set utilization_band [list [expr {$start_utilization - 1.0}] [expr {$start_utilization + 1.0}]]
 }
 set macro_area 0.0
 foreach inst $macros {
     set box [$inst getBBox]
     set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
-set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y) - $notch_width * $notch_height}]
+set core_height [expr {$die_height - $die_bottom - 2 * $core_margin_y}]
+set core_area [expr {($die_width - 2 * $core_margin_x) * $core_height - $notch_width * $notch_height}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, SRAMs %.0f um2)" $utilization $cell_area $core_area $macro_area]
 lassign $utilization_band lowest highest
@@ -175,12 +187,13 @@ foreach macro $macros {
 
 # PIN SIDES
 # Every port sits on the edge and layer that the pin table gives, and west and east pins clear the array in the
-# reduced outline.
+# reduced outline. A reduced array already stands on the raised south edge, so the strip is added to a base
+# array only.
 set macro_top 0
 foreach macro $macros {
     set macro_top [expr {max($macro_top, [um [[$macro getBBox] yMax]])}]
 }
-set lowest_side_pin [expr {$macro_top + $reduced_strip + $macro_halo}]
+set lowest_side_pin [expr {$macro_top + $reduced_strip - $die_bottom + $macro_halo}]
 set tolerance 0.01
 for {set index 0} {$index < [llength $pin_table]} {incr index 5} {
     lassign [lrange $pin_table $index [expr {$index + 4}]] name edge start pitch layer
@@ -211,7 +224,7 @@ for {set index 0} {$index < [llength $pin_table]} {incr index 5} {
         switch $edge {
             west        { set on_edge [expr {abs($x0) < $tolerance && $y0 >= $lowest_side_pin}] }
             east        { set on_edge [expr {abs($x1 - $die_width) < $tolerance && $y0 >= $lowest_side_pin && $y1 <= $notch_y}] }
-            south       { set on_edge [expr {abs($y0) < $tolerance}] }
+            south       { set on_edge [expr {abs($y0 - $die_bottom) < $tolerance}] }
             north       { set on_edge [expr {abs($y1 - $die_height) < $tolerance && $x1 <= $notch_x}] }
             notch_floor { set on_edge [expr {abs($y1 - $notch_y) < $tolerance && $x0 >= $notch_x}] }
             notch_side  { set on_edge [expr {abs($x1 - $notch_x) < $tolerance && $y0 >= $notch_y}] }
