@@ -149,7 +149,7 @@ check-faults: $(BUILD)/3_place.odb flow/plant_fault.tcl scripts/check_floorplan.
 	@echo "every planted fault was caught"
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/codling_bhd.toml --early $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)

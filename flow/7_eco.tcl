@@ -11,7 +11,7 @@ set report_dir $build_dir/reports
 # PARASITICS
 # Sign-off's own extraction is used where a run on this same final database has left it, so that the round
 # repairs what sign-off saw. Anything older than the database would belong to another layout.
-set signoff_dir $::env(PROJECT_DIR)/build/signoff/codling_bhd/parasitics
+set signoff_dir $::env(PROJECT_DIR)/build/signoff/codling_bhd-$outline_name/parasitics
 set spef_files [dict create slow $signoff_dir/slow_1p08V_125C.spef fast $signoff_dir/fast_1p32V_m40C.spef]
 set final_time [file mtime $build_dir/6_final.odb]
 set fresh 1

@@ -1,6 +1,8 @@
 # OWN CHECKS
 CHECKS := build/checks
 SIGNOFF_CONFIG := signoff/codling_bhd.toml
+# The configuration reads the outline and its build folder from these.
+SIGNOFF_VARS = -D outline=$(OUTLINE) -D build=$(BUILD)
 FINAL_VIEWS := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 # An ECO round writes the final views again in place.
 FINAL_VIEWS += $(if $(wildcard flow/7_eco.tcl),$(BUILD)/7_eco.odb)
@@ -63,7 +65,7 @@ check-floorplan-final: $(BUILD)/6_final.odb
 # Rebuilds every view from the RTL, then runs the sign-off command and every own check before it fails.
 signoff: $(FINAL_VIEWS)
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
-	$(call STEP,signoff,$(call SIGNOFF_VERDICT,signoff run $(SIGNOFF_CONFIG) -j $(THREADS),signoff,PASS|OPEN)); \
+	$(call STEP,signoff,$(call SIGNOFF_VERDICT,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS),signoff,PASS|OPEN)); \
 	$(call STEP,scan shift,$(SCAN_SHIFT)); \
 	$(call STEP,reset X,$(RESET_X)); \
 	$(call STEP,port clocks,$(PORT_CLOCKS)); \
@@ -74,7 +76,7 @@ signoff: $(FINAL_VIEWS)
 
 # CI
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-CI_EARLY = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.odb --out build/signoff/early
+CI_EARLY = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --early $(BUILD)/3_place.odb --out build/signoff/early
 
 ci:
 	@mkdir -p $(CHECKS); passed=0; failed=0; \

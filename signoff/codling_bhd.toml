@@ -1,10 +1,16 @@
 include = "signoff/codling_bhd.limits.toml"
 design = "design.json"
+name = "codling_bhd-$outline"
+
+# The reduced outline runs with -D outline=reduced -D build=build/reduced.
+[vars]
+outline = "base"
+build = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
