@@ -9,7 +9,7 @@ set chain_count 8
 # synchronizer keeps its plain two-flop structure. Their scan inputs are tied low below.
 set synchronizer {}
 set scan_flops {}
-foreach inst [masters_of sg13g2_sdfrbpq_1] {
+foreach inst [scan_flops] {
     if {[string match u_reset_sync.* [$inst getName]]} {
         lappend synchronizer $inst
     } else {
@@ -167,7 +167,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $chain_file
 
 # CHECK
-foreach inst [masters_of sg13g2_sdfrbpq_1] {
+foreach inst [scan_flops] {
     foreach pin {SCD SCE} {
         if {[[$inst findITerm $pin] getNet] eq "NULL"} {
             error "[$inst getName] has no net on $pin"

@@ -29,7 +29,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 # Each SRAM gets a leaf buffer of its own, driven from the net that drives the nearest register leaf, so that its
 # clock pin sits as many levels down the tree as the registers around it.
 set leaves {}
-foreach flop [masters_of sg13g2_sdfrbpq_1] {
+foreach flop [scan_flops] {
     set net [[$flop findITerm CLK] getNet]
     if {[string match *gated_clk [$net getName]] || $net eq $root_net} continue
     set driver [[$net getFirstOutput] getInst]

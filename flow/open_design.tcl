@@ -33,6 +33,17 @@ proc masters_of {master_name} {
     return [lsort -command compare_inst_names $found]
 }
 
+# Scan flops of every drive strength, since timing repair upsizes some of them.
+proc scan_flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_inst_names $found]
+}
+
 proc compare_inst_names {a b} {
     return [string compare [$a getName] [$b getName]]
 }
