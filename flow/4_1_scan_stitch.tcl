@@ -125,6 +125,8 @@ foreach inst $synchronizer {
 place_near $tie {*}[center_of [lindex $synchronizer 0]]
 
 # STITCHING
+# New cells and nets take no brackets in their names, because a bracketed name that is no bus bit is written
+# unescaped to the netlist and SPEF, and other tools then cannot match it.
 # The RTL ties scan_out low. Those tie cells go, and each chain's last flop drives its pin through a buffer.
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# chain order instance"
@@ -132,9 +134,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
 
-    set in_net [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+    set in_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
     lassign [pin_center $in_port] x y
-    buffer_between "scan_in_buffer\[$chain\]" [$in_port getNet] $in_net [expr {$x - 20000}] $y
+    buffer_between "scan_in_buffer_$chain" [$in_port getNet] $in_net [expr {$x - 20000}] $y
     set previous $in_net
 
     set order 0
@@ -160,7 +162,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         odb::dbInst_destroy $driver
     }
     lassign [pin_center $out_port] x y
-    buffer_between "scan_out_buffer\[$chain\]" $previous $out_net [expr {$x - 20000}] $y
+    buffer_between "scan_out_buffer_$chain" $previous $out_net [expr {$x - 20000}] $y
     puts [format "chain %d: %.0f um of links" $chain [expr {$link_length / double([$block getDefUnits])}]]
     puts "chain $chain: $order flops, first [[lindex [dict get $chains $chain] 0 0] getName], last [[lindex [dict get $chains $chain] end 0] getName]"
 }
