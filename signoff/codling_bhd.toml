@@ -88,3 +88,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode takes the reset from the pin past the synchronizer, and the tester holds it inactive while the shift clock runs"
+
+[[allow]]
+what = "unread_input"
+names = ["near_data[15]", "near_data[47]", "far_data[15]", "far_data[47]"]
+reason = "bit 15 of each 32-bit tracklet is zero by the word format (Codling-BHD interface, Tracklet words), so the block does not read it"
