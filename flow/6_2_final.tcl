@@ -41,8 +41,14 @@ exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$build_dir/6_fin
     -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr
 
 # EXTRACTED TIMING
+# The extraction reaches timing only through a SPEF read for each corner. Read without it, the report had no wire
+# parasitics at all.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
 report_stage 6_final
 
 # CELLS
