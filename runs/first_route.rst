@@ -1,0 +1,84 @@
+First routed database
+=====================
+
+The first layout of ``codling_bhd`` that reached GDS: the placement of commit
+9e6d933 (channel keep-outs, routing range up to TopMetal1), the serpentine
+scan chains, the clock tree, global route with adjustments of 0.45, 0.3 and
+0.1, detailed route, fill and the final views. The back-end stages ran from
+commit df9f5e1 with 8 threads. ``signoff run`` then ran on it in full, with
+``--record``.
+
+.. image:: routed_layout.png
+
+Global and detailed route
+-------------------------
+
+Global route ended with no overflow at 45.3% demand and 5.88 m of wire.
+Repair at that stage left -0.025 ns of setup at the slow corner (flow's
+estimate) and met hold at both corners. The detailed router needed 24 passes,
+most of them on a handful of stubborn tiles::
+
+    pass        0       1       2      3     4    5    6 ..  23
+    violations  36969   17737   18062  1351  144  36   21 ..   0
+
+Metal2 held 13,400 of the 18,062 violations after the third pass; the ripup
+passes from the fourth on cleared them. Three rounds of antenna repair added
+35 diodes, each followed by another detailed route, and left one net over the
+rule. The routed design has 4.77 m of wire and 519,702 vias; 65,235 cells
+without fill and diodes, 840,715 um2.
+
+Sign-off
+--------
+
+``signoff run`` on this database (29 checks) found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - routing, lvs, placement, macros, grid, crossings, corners
+     - pass (the run failed them only for their stale pending rows)
+     -
+   * - drc
+     - see below
+     -
+   * - structure, constrained, equiv, rtl, gatesim
+     - fail
+     - 27 scan flops upsized to sg13g2_sdfrbpq_2 at placement were left out of
+       the chains, with open scan inputs, so their next state differed and
+       the gate-level bench saw the input-error bit set
+   * - slack
+     - setup -2.497 ns (452 of 8,825 endpoints), hold -0.085 ns (10)
+     - the flow's wire estimates were about half of the extracted load on the
+       lane broadcast trees (0.12 pF against 0.25 pF on one net), so repair
+       left sg13g2_buf_1 driving over 200 fF
+   * - electrical
+     - 34 slew and 84 capacitance misses
+     - the same broadcast trees, and a template clock-gate enable
+   * - clocks
+     - 2 of 4,111 clock pins over 150 ps of slew at the typical corner
+     - a leaf of the pair write registers
+   * - antenna
+     - one net, ratio 225 against 200
+     - left after the third repair round
+   * - parasitics, power, ir
+     - fail, no figure
+     - the scan-out buffers' bracketed names did not match between the
+       netlist and the parasitics
+
+The final stage's own timing report read the extraction without a SPEF for
+each corner, so it ran without wire parasitics (setup +1.949 ns, hold
+-0.775 ns); those figures mean nothing and the stage now reads the SPEF back.
+
+What followed
+-------------
+
+- The stitch takes scan flops of every drive strength (commit 1847867).
+- New scan cells and nets have no brackets in their names (commit 9a18ad5).
+- The final stage reads its extraction back for each corner (commit bb7eca7).
+- Not done yet: correlating the flow's wire estimates with the extraction
+  (the load of long nets, about 1.7 to 2 times the estimate, 1.19 times over
+  429 sampled nets with their pin loads), and an ECO round from the sign-off
+  parasitics for setup, slew and capacitance.
