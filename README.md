@@ -7,36 +7,41 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: not signed off.** The design is placed in the base outline. Global
-routing still overflows, so no routed database, GDS or full sign-off run
-exists yet. The open items below say what is missing and why.
+**Status: not signed off.** The base outline is routed to GDS with no
+router violation, and `signoff run` has run on it in full (runs/first_route.rst):
+routing, DRC (density not checked), LVS, placement, macros, grid, crossings
+and corners pass; setup, electrical limits, one antenna net, the scan-related
+checks and the power run fail. The
+reduced outline is built through placement. The open items below say what is
+missing and why.
 
-![Placed layout, base outline](runs/placed_layout.png)
+![Routed layout, base outline](runs/routed_layout.png)
 
 ## Targets
 
 Figures come from the runs named in the last column (records in runs/). The
-RTL, bench and placement figures are from commit d63e1bb, whose RTL, outline
-and placement script the head of main keeps; later commits change documents,
-records and an SDC comment only.
+routed figures are from the first routed database, whose back end ran from
+commit df9f5e1 on the placement of commit 9e6d933; the RTL is frozen at the
+content of commit c2e29ef.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | placed WNS -0.147 ns, TNS -0.594 ns (placement bar -0.42 ns); after the clock tree -0.612 ns | runs/placement.rst, back-end run of d63e1bb |
-| hold, fast corner | >= 0 | -0.044 ns on one endpoint after the clock tree | back-end run of d63e1bb |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup -2.497 ns, 452 of 8,825 endpoints (flow's estimate at global route -0.025 ns) | runs/first_route.rst |
+| hold, fast and slow corners | >= 0 | sign-off -0.085 ns at the fast corner, 10 endpoints | runs/first_route.rst |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
-| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC, `signoff run --early` passes sdc, constrained, exceptions | CI |
+| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC; sdc, constrained (but for the open scan inputs) and exceptions pass | runs/first_route.rst, CI |
 | latency | <= 8 cycles | 8 (bench_latency_cycles) | `signoff run --only bench` |
 | throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | workload run |
-| modes | func and shift | both constrained and checked at placement | check-place |
-| full scan, clock gating | every flop, 8 chains | 4,082 scan flops in chains of 510 and 511 (reset synchronizer outside); 24 template clock gates | back-end run of d63e1bb |
-| outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, bounding box 2.878 mm2; 44.0% of the scan netlist by derivation | runs/outline.rst |
+| modes | func and shift | both timed at sign-off | runs/first_route.rst |
+| full scan, clock gating | every flop, 8 chains | 27 upsized flops were missed by the stitch on the first routed database; fixed in the stitch (4,109 flops in chains of 513 and 514), not yet through sign-off; 24 template clock gates | runs/first_route.rst |
+| outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, bounding box 2.878 mm2; 44.0% of the scan netlist | runs/outline.rst |
 | pin edges | per the requirements | held by scripts/check_floorplan.tcl | check-floorplan |
-| layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5, grid Metal1, Metal5, TopMetal1; nothing on TopMetal2 | check-floorplan |
-| static IR drop | 3% a rail | not measured (no routed database) | open |
-| cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed | runs/trial_synthesis.rst, runs/outline.rst |
+| layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5, grid Metal1, Metal5, TopMetal1; routing check passes | runs/first_route.rst |
+| routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC and LVS pass (DRC without density, SRAMs as black boxes) | runs/first_route.rst |
+| static IR drop | 3% a rail | not measured: sign-off's power run stopped on a net name (fixed, not rerun) | runs/first_route.rst |
+| cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed; 65,235 routed | runs/trial_synthesis.rst, runs/first_route.rst |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.8% branches; 30 of 30 and 20 of 20 | `signoff run --only coverage,mutants` |
-| reduced outline | signs off with the same targets | not built | open |
+| reduced outline | signs off with the same targets | strip 64.26 um, 48.1% of the scan netlist; placed WNS -0.073 ns, placement-stage overflow 1,903; pins of the four held edges unchanged (compare-pins) | commit 4ae6fe6 |
 
 ## Test command
 
@@ -45,15 +50,20 @@ bash .ci/run
 ```
 
 `.ci/run` installs what it needs and runs `make ci`: the sign-off command on
-lock, design, bench and mutants, the flow through global placement with its
-checks (unconstrained endpoints, unmatched constraints, illegal macros,
-unconnected supplies), `signoff run --early` on the placed database, and the
-floorplan check. It ends with a line `N passed, N failed`. From a fresh clone
-with an empty HOME it took about 12 minutes and gave `4 passed, 0 failed`
-(commit fc403d6). `make signoff`
-rebuilds everything from a clean checkout to GDS and runs the whole sign-off
-and the project's own checks (scan shift, four-state reset, port-register
-clocks, TopMetal2).
+lock, design, bench, mutants and coverage, the flow through global placement
+with its checks (unconstrained endpoints, unmatched constraints, illegal
+macros, unconnected supplies), `signoff run --early` on the placed database,
+and the floorplan check. It ends with a line `N passed, N failed`. From a
+fresh clone with an empty HOME it took 16 minutes on a loaded machine and gave
+`4 passed, 0 failed` (commit d23bb44).
+
+`make signoff` rebuilds everything from a clean checkout to GDS and runs the
+whole sign-off and the project's own checks (scan shift, four-state reset,
+port-register clocks, TopMetal2). `make OUTLINE=reduced` builds the reduced
+outline in build/reduced, `make handoff` writes the hand-off views (GDS, LEF,
+netlist, SPEF, Liberty for each corner, SDC for each mode), and
+`make compare-pins` compares the pins of the two outlines. Stages redo when
+the content of their sources changes.
 
 ## Tools
 
@@ -78,23 +88,26 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- Routing. The placed design still overflows global routing. The causes found
-  so far and their fixes are in runs/congestion.rst (tie cells, the Metal5
-  strap vias, the via pads over the SRAMs, the shared write bus); the last
-  placement-stage figure is 6,860 overflow at 61.4% demand (commit d63e1bb),
-  almost all of it below the top of the SRAM array. After the clock tree the
-  back end's global route stopped on 16,265 overflow at 73.6% demand.
-  The flow does not start detailed routing on an overflowed route, so there
-  is no routed database, GDS, full sign-off run, IR drop, DRC or LVS yet.
-- Setup after the clock tree, -0.612 ns at the slow corner, and one hold
-  endpoint at -0.044 ns at the fast corner are to be repaired in the routing
-  stages.
+- Setup at sign-off, -2.497 ns at the slow corner on the lane broadcast trees.
+  The flow's wire estimates are about half of the extracted load on long nets,
+  so repair left minimum buffers driving over 200 fF. Next: correlate the
+  flow's layer capacitance with the extraction and rerun from placement, then
+  an ECO round from sign-off's parasitics (flow/7_eco.tcl).
+- Slew and capacitance limits (34 and 84 pins), two clock pins over 150 ps of
+  slew at the typical corner, and hold at -0.085 ns: same round.
+- One antenna net (ratio 225 against 200) after three repair rounds.
+- Scan: the first routed database left 27 upsized flops out of the chains,
+  which also failed structure, equivalence and the gate-level bench. The
+  stitch is fixed (commit 1847867) and the back end is being rerun; sign-off
+  has not seen the fix yet.
+- Power and IR drop were not measured: sign-off could not match the scan
+  buffers' bracketed names (fixed in commit 9a18ad5, not rerun).
+- DRC at sign-off does not check density, and has not seen a metal fill.
+- The reduced outline is placed (and checked) but not routed.
+- Hand-off views are written by `make handoff` and were tested on the
+  clock-tree database only; abstracts and timing models of the routed
+  database are not built.
 - The cell count is 1.5 times the estimate at the smallest template count the
   requirements allow.
-- The RTL is not frozen, and the reduced outline, hand-off views, abstracts,
-  timing models and pin comparison are not built.
 - The locked limits give `cells = 60000` as the planned size, where the
   requirements give about 30,000; the project works to the requirements.
-- The kit's SRAM Liberty gives `A_DOUT` a `max_capacitance` of 6.4e-14 in pF
-  units. The flow reads a run-time copy with 0.064 pF; sign-off reads the
-  kit's own files, so its electrical check will need a listed macro pin.
