@@ -83,7 +83,17 @@ What followed
 - The stitch takes scan flops of every drive strength (commit 1847867).
 - New scan cells and nets have no brackets in their names (commit 9a18ad5).
 - The final stage reads its extraction back for each corner (commit bb7eca7).
-- Not done yet: correlating the flow's wire estimates with the extraction
-  (the load of long nets, about 1.7 to 2 times the estimate, 1.19 times over
-  429 sampled nets with their pin loads), and an ECO round from the sign-off
-  parasitics for setup, slew and capacitance.
+- Not adopted yet: correlating the flow's wire estimates with the
+  extraction. On long nets the extracted load is about 1.7 to 2 times the
+  estimate, and over 429 sampled nets, pin loads included, 1.19 times. A
+  placement of the same netlist with every layer's wire capacitance scaled by
+  1.8 (a scratch run of global_place.tcl, not committed) gave::
+
+      scale  repair buffers  placed WNS   TNS       placement-stage overflow
+      1.0    6,503           -0.063 ns    -0.437    762 at 52.6% demand
+      1.8    7,319           -0.239 ns    -6.141    783 at 54.0% demand
+
+  The slack of the scaled run is read with the scaled wires, so it is the
+  nearer one to sign-off's. It has not been routed.
+- Not done yet: an ECO round from the sign-off parasitics for setup, slew and
+  capacitance (flow/7_eco.tcl).

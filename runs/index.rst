@@ -146,3 +146,19 @@ corner (hold).
      - 0, 45.5% demand
      - not routed
      - 
+   * - 9e6d933 placement, back end of df9f5e1, first routed database (first_route)
+     - GDS, sign-off
+     - -2.497 (sign-off)
+     - -430.2
+     - -0.085 (sign-off, fast)
+     - 0, 45.3% demand
+     - 0 router, DRC and LVS pass
+     - 841,967 um2
+   * - wire capacitance scaled by 1.8 at placement (first_route)
+     - global placement
+     - -0.239
+     - -6.141
+     - not read
+     - 783, 54.0% demand
+     - not routed
+     - not committed
