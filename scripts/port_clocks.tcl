@@ -37,7 +37,11 @@ foreach net [$block getNets] {
         break
     }
 }
-set spef [lindex [lsort [glob -nocomplain $project/build/signoff/codling_bhd/parasitics/*$corner*.spef]] 0]
+set outline base
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+    set outline $::env(OUTLINE)
+}
+set spef [lindex [lsort [glob -nocomplain $project/build/signoff/codling_bhd-$outline/parasitics/*$corner*.spef]] 0]
 if {$spef ne "" && [file mtime $spef] >= [file mtime $database]} {
     puts "parasitics from $spef"
     read_spef $spef
@@ -60,7 +64,7 @@ if {$spef ne "" && [file mtime $spef] >= [file mtime $database]} {
 # combinational logic. A clock gate ends the search, so that its gated registers are not taken for port registers.
 proc is_storage {inst} {
     set master [$inst getMaster]
-    return [expr {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]}]
+    return [expr {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [string match {sg13g2_dl[hl]*} [$master getName]]}]
 }
 
 proc storage_beyond {nets forward} {
