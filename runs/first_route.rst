@@ -73,6 +73,27 @@ By check:
      - the scan-out buffers' bracketed names did not match between the
        netlist and the parasitics
 
+The project's own checks ran on a copy of this database after sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - TopMetal2 (scripts/topmetal2.py)
+     - pass, no TopMetal2 shape
+   * - port-register clocks, both modes, slow and fast
+     - pass: 235 port registers, skew 0.321 ns at the slow corner and 0.216
+       ns at the fast corner. The first attempt stopped on a hold delay cell
+       that the search took for a latch; the search now takes latches only.
+   * - four-state reset (scripts/reset_x.tcl)
+     - fail: 589 unknown or wrong control outputs in 602 cycles. The
+       unchained flops' open scan inputs are the likely cause; not yet
+       confirmed on a fixed netlist.
+   * - scan shift
+     - not run: the chain list of this database had already been replaced by
+       the next run's stitch
+
 The final stage's own timing report read the extraction without a SPEF for
 each corner, so it ran without wire parasitics (setup +1.949 ns, hold
 -0.775 ns); those figures mean nothing and the stage now reads the SPEF back.
