@@ -42,4 +42,4 @@ unchanged, 35 south raised by 64.26 um in the same order).
 
 Not done: the reduced outline's detailed route, sign-off and hand-off views.
 Its global-route stage was still in setup repair (5_1_grt before repair:
--2.082 ns with the flow's estimate) when the session's runs stopped.
+-2.082 ns with the flow's estimate) when this record was written.
