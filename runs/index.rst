@@ -162,3 +162,11 @@ corner (hold).
      - 783, 54.0% demand
      - not routed
      - not committed
+   * - 9e6d933 placement, back end of bb7eca7, all scan flops chained (second_route)
+     - GDS, sign-off
+     - -2.820 (sign-off)
+     - -444.2
+     - -0.018 (sign-off, slow)
+     - 0, 45.6% demand
+     - 0 router, LVS pass
+     - 842,860 um2

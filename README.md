@@ -8,40 +8,40 @@ trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
 **Status: not signed off.** The base outline is routed to GDS with no
-router violation, and `signoff run` has run on it in full (runs/first_route.rst):
-routing, DRC (density not checked), LVS, placement, macros, grid, crossings
-and corners pass; setup, electrical limits, one antenna net, the scan-related
-checks and the power run fail. The
-reduced outline is built through placement. The open items below say what is
-missing and why.
+router or antenna violation, and `signoff run` has run on it
+(runs/second_route.rst): 24 checks pass, among them routing, LVS, the
+gate-level bench, equivalence, power and crossings; setup, electrical limits,
+two clock pins' slew and static IR drop are open. The reduced outline is
+routed globally but not in detail. The open items below say what is missing
+and why.
 
 ![Routed layout, base outline](runs/routed_layout.png)
 
 ## Targets
 
 Figures come from the runs named in the last column (records in runs/). The
-routed figures are from the first routed database, whose back end ran from
-commit df9f5e1 on the placement of commit 9e6d933; the RTL is frozen at the
-content of commit c2e29ef.
+routed figures are from the second routed database: placement of commit
+9e6d933 and the back end of commit bb7eca7, whose stage scripts the head of
+main keeps. The RTL is frozen at the content of commit c2e29ef.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup -2.497 ns, 452 of 8,825 endpoints (flow's estimate at global route -0.025 ns) | runs/first_route.rst |
-| hold, fast and slow corners | >= 0 | sign-off -0.085 ns at the fast corner, 10 endpoints | runs/first_route.rst |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup -2.820 ns, 446 of 8,851 endpoints (flow's estimate at global route -0.083 ns) | runs/second_route.rst |
+| hold, fast and slow corners | >= 0 | sign-off -0.018 ns (slow) and -0.012 ns (fast), 3 endpoints at SRAM data inputs | runs/second_route.rst |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
-| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC; sdc, constrained (but for the open scan inputs) and exceptions pass | runs/first_route.rst, CI |
-| latency | <= 8 cycles | 8 (bench_latency_cycles) | `signoff run --only bench` |
-| throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | workload run |
-| modes | func and shift | both timed at sign-off | runs/first_route.rst |
-| full scan, clock gating | every flop, 8 chains | 27 upsized flops were missed by the stitch on the first routed database; fixed in the stitch (4,109 flops in chains of 513 and 514), not yet through sign-off; 24 template clock gates | runs/first_route.rst |
+| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC; sign-off sdc, constrained and exceptions pass | runs/second_route.rst |
+| latency | <= 8 cycles | 8 (bench_latency_cycles) | runs/signoff.csv |
+| throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | runs/signoff.csv |
+| modes | func and shift | both timed at sign-off | runs/second_route.rst |
+| full scan, clock gating | every flop, 8 chains | 4,109 scan flops in chains of 513 and 514 (reset synchronizer outside); scan shift passes on the routed netlist; 24 template clock gates | runs/second_route.rst |
 | outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, bounding box 2.878 mm2; 44.0% of the scan netlist | runs/outline.rst |
 | pin edges | per the requirements | held by scripts/check_floorplan.tcl | check-floorplan |
-| layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5, grid Metal1, Metal5, TopMetal1; routing check passes | runs/first_route.rst |
-| routing, DRC, LVS | clean | 0 router violations; sign-off routing, DRC and LVS pass (DRC without density, SRAMs as black boxes) | runs/first_route.rst |
-| static IR drop | 3% a rail | not measured: sign-off's power run stopped on a net name (fixed, not rerun) | runs/first_route.rst |
-| cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed; 65,235 routed | runs/trial_synthesis.rst, runs/first_route.rst |
+| layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5, grid Metal1, Metal5, TopMetal1; sign-off routing passes; no TopMetal2 shape | runs/second_route.rst |
+| routing, DRC, LVS | clean | 0 router violations; routing and LVS pass; DRC passed on the first routed database (density not checked) | runs/second_route.rst, runs/first_route.rst |
+| static IR drop | 3% a rail | VDD 6.44%, VSS 5.17% at 64.98 mW | runs/second_route.rst |
+| cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed; 65,295 routed | runs/trial_synthesis.rst, runs/second_route.rst |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.8% branches; 30 of 30 and 20 of 20 | `signoff run --only coverage,mutants` |
-| reduced outline | signs off with the same targets | strip 64.26 um, 48.1% of the scan netlist; placed WNS -0.073 ns, placement-stage overflow 1,903; pins of the four held edges unchanged (compare-pins) | commit 4ae6fe6 |
+| reduced outline | signs off with the same targets | strip 64.26 um, 48.1% of the scan netlist; placed WNS -0.073 ns; global route after the clock tree 0 overflow at 50.7% demand; pins of the four held edges unchanged (compare-pins) | runs/reduced_outline.rst |
 
 ## Test command
 
@@ -88,25 +88,25 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- Setup at sign-off, -2.497 ns at the slow corner on the lane broadcast trees.
-  The flow's wire estimates are about half of the extracted load on long nets,
-  so repair left minimum buffers driving over 200 fF. Next: correlate the
-  flow's layer capacitance with the extraction and rerun from placement, then
-  an ECO round from sign-off's parasitics (flow/7_eco.tcl).
-- Slew and capacitance limits (34 and 84 pins), two clock pins over 150 ps of
-  slew at the typical corner, and hold at -0.085 ns: same round.
-- One antenna net (ratio 225 against 200) after three repair rounds.
-- Scan: the first routed database left 27 upsized flops out of the chains,
-  which also failed structure, equivalence and the gate-level bench. The
-  stitch is fixed (commit 1847867) and the back end is being rerun; sign-off
-  has not seen the fix yet.
-- Power and IR drop were not measured: sign-off could not match the scan
-  buffers' bracketed names (fixed in commit 9a18ad5, not rerun).
-- DRC at sign-off does not check density, and has not seen a metal fill.
-- The reduced outline is placed (and checked) but not routed.
+- Setup at sign-off, -2.820 ns at the slow corner on the lane broadcast
+  trees. The flow's wire estimates are about half of the extracted load on
+  long nets, so repair left minimum buffers driving over 200 fF. Next:
+  correlate the flow's layer capacitance with the extraction from placement
+  on (measured at placement, runs/first_route.rst), then an ECO round from
+  sign-off's parasitics (flow/7_eco.tcl, not yet run).
+- Slew and capacitance limits (46 and 76 pins), two clock pins over 150 ps of
+  slew at the typical corner, and hold at -0.018 ns: same round.
+- Static IR drop 6.44% (VDD) and 5.17% (VSS) against 3%: the Metal1 rails
+  reach the Metal5 straps through short via arrays only.
+- DRC of the second routed GDS: see signoff/pending for its state.
+- Own checks on the routed database: scan shift, port-register clocks and
+  TopMetal2 pass. The four-state reset check fails on scan_out[1:0], which
+  show mask-word bits from the unreset mask SRAM, and the floorplan check
+  gives no verdict on a routed database (runs/second_route.rst).
+- The reduced outline is routed globally but not in detail, and not signed
+  off.
 - Hand-off views are written by `make handoff` and were tested on the
-  clock-tree database only; abstracts and timing models of the routed
-  database are not built.
+  clock-tree database only; those of the routed database are not built.
 - The cell count is 1.5 times the estimate at the smallest template count the
   requirements allow.
 - The locked limits give `cells = 60000` as the planned size, where the
