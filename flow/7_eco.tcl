@@ -26,8 +26,13 @@ if {$fresh} {
     }
     puts "parasitics from sign-off"
 } else {
+    # The extraction reaches timing only through a SPEF read for each corner.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build_dir/7_eco_start.spef
+    dict for {corner spef} $spef_files {
+        read_spef -corner $corner $build_dir/7_eco_start.spef
+    }
     puts "parasitics from OpenRCX"
 }
 report_stage 7_eco_start
