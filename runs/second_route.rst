@@ -86,8 +86,35 @@ Own checks
      - no verdict: the script stops on the routed database's signal wires
        (this OpenROAD has no getShapes on dbWire)
 
+ECO round
+---------
+
+The ECO stage (flow/7_eco.tcl) ran on a copy of this database with its own
+OpenRCX extraction, read back for each corner (the first attempt had no wire
+parasitics, fixed in the stage). From that start (setup -2.059 ns, hold
+-0.067 ns at the slow corner by the stage's report) it:
+
+- found 10 slew, 22 fanout and 42 capacitance violations, and inserted 33
+  buffers in 74 nets;
+- upsized 627 cells on 278 failing setup endpoints, which the repair itself
+  estimated at -0.146 ns (TNS -25.7 ns) afterwards;
+- inserted 30 hold buffers for 34 endpoints;
+- left 1,277 nets to reroute.
+
+The detailed route then stopped at once::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(196.08, 623.42)
+    end=(201.6, 620.76), layer Metal2 on net net1251
+
+The segment starts on bank 0's pin edge, so it is most likely a wire left on a
+net that the repair split at an SRAM pin and that the stage did not destroy.
+The round produced no database, and these figures are the repair's own
+estimate, not sign-off's.
+
 Next
 ----
+
+- The ECO round's wire clean-up, so that its detailed route runs.
 
 - Wire estimates correlated with the extraction from placement on (a scale of
   1.8 on the layer capacitance gave placed WNS -0.239 ns with 783 overflow;
