@@ -54,8 +54,8 @@ lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it took 16 minutes on a loaded machine and gave
-`4 passed, 0 failed` (commit d23bb44).
+fresh clone with an empty HOME it took 17 minutes on a loaded machine and gave
+`4 passed, 0 failed` (commit 8e90c8d).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (scan shift, four-state reset,
@@ -92,8 +92,10 @@ the IHP SG13G2 kit.
   trees. The flow's wire estimates are about half of the extracted load on
   long nets, so repair left minimum buffers driving over 200 fF. Next:
   correlate the flow's layer capacitance with the extraction from placement
-  on (measured at placement, runs/first_route.rst), then an ECO round from
-  sign-off's parasitics (flow/7_eco.tcl, not yet run).
+  on (measured at placement, runs/first_route.rst). The ECO round
+  (flow/7_eco.tcl) repaired a copy of the database to -0.146 ns by its own
+  estimate, but its detailed route stopped on a non-orthogonal wire
+  (DRT-1010) and it produced no database (runs/second_route.rst).
 - Slew and capacitance limits (46 and 76 pins), two clock pins over 150 ps of
   slew at the typical corner, and hold at -0.018 ns: same round.
 - Static IR drop 6.44% (VDD) and 5.17% (VSS) against 3%: the Metal1 rails
