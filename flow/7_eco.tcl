@@ -38,9 +38,18 @@ if {$fresh} {
 report_stage 7_eco_start
 
 # STARTING STATE
+# Each cell's connections count too, because pin swapping changes them without moving or resizing the cell.
+proc connections {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend found [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $found
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [connections $inst]]
 }
 
 # REPAIR
@@ -77,8 +86,8 @@ set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
+        lassign [dict get $before $name] master location nets
+        if {$master eq [$inst getMaster] && $location eq [$inst getLocation] && $nets eq [connections $inst]} continue
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
