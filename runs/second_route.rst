@@ -106,15 +106,20 @@ The detailed route then stopped at once::
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(196.08, 623.42)
     end=(201.6, 620.76), layer Metal2 on net net1251
 
-The segment starts on bank 0's pin edge, so it is most likely a wire left on a
-net that the repair split at an SRAM pin and that the stage did not destroy.
-The round produced no database, and these figures are the repair's own
-estimate, not sign-off's.
+The segment starts on bank 0's pin edge. A second attempt, which also
+rerouted every cell whose connections had changed (the repair swapped pins on
+two cells), stopped on the same wire of the same net. The wire is therefore
+on a net that the round did not touch. It is most likely the detailed
+router's own access to that SRAM pin in the routed database, which the
+router cannot read back as a fixed wire. The round produced no database, and
+its figures are the repair's own estimate, not sign-off's.
 
 Next
 ----
 
-- The ECO round's wire clean-up, so that its detailed route runs.
+- The ECO round must reroute the nets whose routed wires the router cannot
+  read back, starting with those at SRAM pins, so that its detailed route
+  runs.
 
 - Wire estimates correlated with the extraction from placement on (a scale of
   1.8 on the layer capacitance gave placed WNS -0.239 ns with 783 overflow;
