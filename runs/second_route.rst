@@ -54,8 +54,8 @@ jobs), and DRC in a run of its own. The figures went into runs/signoff.csv::
    * - ir
      - VDD 6.44% (77.3 mV at an input buffer on the west edge), VSS 5.17%,
        against 3%
-   * - drc
-     - see signoff/pending
+   * - drc (a run of its own, 46 minutes with 3 jobs)
+     - pass; density not checked, SRAMs as black boxes
 
 The IR drop is a new finding. The Metal1 rails reach the Metal5 straps
 through short via arrays (four columns at each overlap), which were chosen to

@@ -9,7 +9,7 @@ SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
 **Status: not signed off.** The base outline is routed to GDS with no
 router or antenna violation, and `signoff run` has run on it
-(runs/second_route.rst): 24 checks pass, among them routing, LVS, the
+(runs/second_route.rst): 25 checks pass, among them routing, DRC, LVS, the
 gate-level bench, equivalence, power and crossings; setup, electrical limits,
 two clock pins' slew and static IR drop are open. The reduced outline is
 routed globally but not in detail. The open items below say what is missing
@@ -22,7 +22,8 @@ and why.
 Figures come from the runs named in the last column (records in runs/). The
 routed figures are from the second routed database: placement of commit
 9e6d933 and the back end of commit bb7eca7, whose stage scripts the head of
-main keeps. The RTL is frozen at the content of commit c2e29ef.
+main keeps but for later changes to the ECO stage (flow/7_eco.tcl) and the
+port-register clock check. The RTL is frozen at the content of commit c2e29ef.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -37,7 +38,7 @@ main keeps. The RTL is frozen at the content of commit c2e29ef.
 | outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, bounding box 2.878 mm2; 44.0% of the scan netlist | runs/outline.rst |
 | pin edges | per the requirements | held by scripts/check_floorplan.tcl | check-floorplan |
 | layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5, grid Metal1, Metal5, TopMetal1; sign-off routing passes; no TopMetal2 shape | runs/second_route.rst |
-| routing, DRC, LVS | clean | 0 router violations; routing and LVS pass; DRC passed on the first routed database (density not checked) | runs/second_route.rst, runs/first_route.rst |
+| routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass (DRC without density, SRAMs as black boxes) | runs/second_route.rst |
 | static IR drop | 3% a rail | VDD 6.44%, VSS 5.17% at 64.98 mW | runs/second_route.rst |
 | cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed; 65,295 routed | runs/trial_synthesis.rst, runs/second_route.rst |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.8% branches; 30 of 30 and 20 of 20 | `signoff run --only coverage,mutants` |
@@ -100,7 +101,7 @@ the IHP SG13G2 kit.
   slew at the typical corner, and hold at -0.018 ns: same round.
 - Static IR drop 6.44% (VDD) and 5.17% (VSS) against 3%: the Metal1 rails
   reach the Metal5 straps through short via arrays only.
-- DRC of the second routed GDS: see signoff/pending for its state.
+- DRC at sign-off does not check density, and the GDS has no metal fill.
 - Own checks on the routed database: scan shift, port-register clocks and
   TopMetal2 pass. The four-state reset check fails on scan_out[1:0], which
   show mask-word bits from the unreset mask SRAM, and the floorplan check
