@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/open_design.tcl
 source $flow_dir/backend_report.tcl
+source $flow_dir/clock_leaves.tcl
 open_stage 4_1_scan
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -24,6 +25,10 @@ foreach sram $srams {
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets \
     -apply_ndr none
+
+# FAR REGISTERS
+# Registers left on an inner tree net over 250 um from its buffer get a leaf buffer each (clock_leaves.tcl).
+puts "far registers: [llength [give_far_registers_leaves 250 sg13g2_buf_8]] leaf buffers added"
 
 # SRAM BRANCHES
 # Each SRAM gets a leaf buffer of its own, driven from the net that drives the nearest register leaf, so that its

@@ -64,10 +64,21 @@ if {$overflow > 0} {
 
 # REPAIR
 # A tenth of margin on slew and capacitance, because the routed loads of long nets scatter about the estimate.
+# The buffers go in before the incremental route starts, because legalizing them shifts many neighbours. The
+# reduced outline's repair inserted 247 buffers, legalization then moved cells by 62,438 um in all, and the
+# incremental route of every moved net ran 68 minutes without output. The whole design is routed again instead.
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
+utl::teeStringBegin
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
+set overflow [route_overflow [utl::teeStringEnd]]
+puts "global route overflow after repair_design $overflow"
+if {$overflow > 0} {
+    write_db $build_dir/5_1_grt_overflow.odb
+    save_pictures
+    error "global route after repair_design left $overflow overflow"
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 50 -max_passes 20

@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/open_design.tcl
 source $flow_dir/backend_report.tcl
+source $flow_dir/clock_leaves.tcl
 set ::clock_tree_built 1
 open_stage 6_final
 set_propagated_clock [all_clocks]
@@ -23,6 +24,7 @@ foreach {corner signoff_name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
         error "no extraction of 6_final.odb for the $corner corner"
     }
     read_spef -corner $corner $spef
+    set spef_files($corner) $spef
     puts "parasitics for the $corner corner from $spef"
 }
 report_stage 7_eco_start
@@ -49,12 +51,14 @@ foreach inst [$block getInsts] {
 
 # INCREMENTAL ROUTE
 # TopMetal1 is in the range with no capacity, because the router blocks Metal5 over the SRAMs when Metal5 is the
-# top of the range.
+# top of the range. The other layers keep less in reserve than in the global-route stage. With that stage's
+# figures, the routed broadcast nets of the first round detoured around the full gcells, and one gained 55% of
+# wire capacitance and 0.47 ns of delay.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -start_incremental
 
 # OUTPUT PORT BUFFERS
@@ -77,42 +81,132 @@ foreach port [$block getBTerms] {
     puts "eco: buffer added at $name"
 }
 
-# FAR CLOCK PINS
-# Some registers hang straight off an inner net of the tree, up to 790 um from its buffer, and their clock pins
-# reached 232 ps of slew at the typical corner against 150 ps. Each clock pin over 250 um from its driver gets a
-# buffer of its own beside it.
-set dbu [$block getDefUnits]
-set clock_master [[ord::get_db] findMaster sg13g2_buf_8]
-set far 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    foreach sink [$net getITerms] {
-        if {![$sink isInputSignal] || [[$sink getMTerm] getName] ni {CLK A_CLK}} continue
-        lassign [$sink getAvgXY] found x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= 250 * $dbu} continue
-        set buffer [odb::dbInst_create $block $clock_master "clkbuf_far_$far"]
-        set branch [odb::dbNet_create $block "clknet_far_$far"]
-        $branch setSigType CLOCK
-        $sink disconnect
-        $sink connect $branch
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        $buffer setLocation {*}[[$sink getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        puts [format "eco: %s gets clkbuf_far_%d, %.0f um from %s" [[$sink getInst] getName] $far \
-            [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [[$driver getInst] getName]]
-        incr far
-    }
-}
+# FAR REGISTERS
+# Registers left on an inner tree net over 350 um from its buffer get a leaf buffer each (clock_leaves.tcl). The
+# threshold is higher than in the clock-tree stage, because every tree net that loses a register is routed again.
+puts "eco: [llength [give_far_registers_leaves 350 sg13g2_buf_8]] far register leaf buffers added"
 global_connect
 
-# REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+# ELECTRICAL LIMITS BY SIZING
+# Each driver over a slew or capacitance limit is resized to at least twice its drive strength, within its
+# function. Sizing keeps every net and its extracted wire.
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc stronger_master {master} {
+    if {![regexp {^(.+)_([0-9]+)$} [$master getName] -> base strength]} {
+        return NULL
+    }
+    foreach candidate {2 4 8 16} {
+        if {$candidate < 2 * $strength} continue
+        set found [[ord::get_db] findMaster ${base}_$candidate]
+        if {$found eq "NULL"} continue
+        set dont_use 0
+        foreach pattern [concat $::env(DONT_USE_CELLS) sg13g2_buf_1] {
+            if {[string match $pattern [$found getName]]} {
+                set dont_use 1
+            }
+        }
+        if {!$dont_use} {
+            return $found
+        }
+    }
+    return NULL
+}
+
+# A driver with no stronger size gets a buffer beside it, which takes over every load and the long wire.
+set slew_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set slew_buffers 0
+proc buffer_driver {inst} {
+    set block [ord::get_db_block]
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    set buffer [odb::dbInst_create $block $::slew_buffer_master "eco_slew_buffer_$::slew_buffers"]
+    set loads [odb::dbNet_create $block "eco_slew_net_$::slew_buffers"]
+    foreach sink [$net getITerms] {
+        if {$sink ne $output} {
+            $sink disconnect
+            $sink connect $loads
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $loads
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) has no stronger size and drives eco_slew_buffer_$::slew_buffers"
+    incr ::slew_buffers
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set resized 0
+    set drivers {}
+    foreach name [limit_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no pin $name in the timing graph"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            puts "eco: $name is a port, left to the port buffer"
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "no driver on the net of $name"
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact $drivers $inst] < 0} {
+            lappend drivers $inst
+        }
+    }
+    foreach inst $drivers {
+        set master [$inst getMaster]
+        set stronger [stronger_master $master]
+        if {$stronger eq "NULL"} {
+            buffer_driver $inst
+            incr resized
+            continue
+        }
+        $inst swapMaster $stronger
+        puts "eco: [$inst getName] [$master getName] -> [$stronger getName]"
+        incr resized
+    }
+    puts "eco: electrical round $round resized $resized drivers"
+    if {!$resized} break
+}
+
+# PARASITICS AGAIN
+# A net that gains or loses a pin loses its SPEF annotation, and the repair would then see it with no wire at
+# all. Read again, the extraction annotates every old net once more, the tree nets that lost a register among
+# them. A pin added since has no node in it and is timed without wire.
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef_files($corner)
+}
+report_stage 7_eco_edited
+
+# TIMING REPAIR BY SIZING
+# Setup is repaired by sizing alone, so that every net keeps its extracted wire. Hold gets delay buffers, whose
+# new nets have no wire in this estimate, so the hold figure errs on the safe side.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+# The hold margin is smaller than the flow's, because every old net carries its extracted wire here.
+repair_timing -hold -hold_margin 0.03
+report_stage 7_eco_repaired
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.
@@ -154,7 +248,7 @@ puts "eco: [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 
 # DETAILED ROUTE
-set_thread_count 8
+set_thread_count $::env(THREADS)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set markers 0

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 open_stage 7_eco_routed
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-set_thread_count 8
+set_thread_count $::env(THREADS)
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
@@ -18,9 +18,9 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 proc route {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     detailed_route -output_drc $::report_dir/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -27,7 +27,7 @@ $(BUILD)/4_1_scan.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_place.odb $(STAMPS)
 
 # CLOCK TREE
 $(STAMPS)/4_2_cts.sha256: FORCE
-	+@$(call STAMP,flow/4_2_cts.tcl $(BACKEND_INPUTS))
+	+@$(call STAMP,flow/4_2_cts.tcl flow/clock_leaves.tcl $(BACKEND_INPUTS))
 
 $(BUILD)/4_2_cts.odb: $(BUILD)/4_1_scan.odb $(STAMPS)/4_2_cts.sha256
 	$(call BACKEND_STAGE,4_2_cts)
@@ -61,7 +61,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 
 # ECO
 $(STAMPS)/7_eco.sha256: FORCE
-	+@$(call STAMP,flow/7_eco.tcl flow/7_eco_finish.tcl $(BACKEND_INPUTS))
+	+@$(call STAMP,flow/7_eco.tcl flow/7_eco_finish.tcl flow/clock_leaves.tcl $(BACKEND_INPUTS))
 
 # The round starts from the final database and writes the final views again in place. Its antenna repair runs
 # in a session of its own. Its database is touched last, so that the rewritten views do not make it look out of

@@ -79,3 +79,46 @@ reduced core has no room near the broadcast trees for the buffers that the
 fitted wire loads call for.
 
 Not done: the reduced outline's detailed route, sign-off and hand-off views.
+
+Third attempt, minimum-size buffers left out of repair
+------------------------------------------------------
+
+On the base's third routed database the worst setup paths and all six
+capacitance misses sat on sg13g2_buf_1 fanout buffers. The third attempt
+therefore ran the whole flow from synthesis with sg13g2_buf_1 kept from every
+repair, with far registers given leaf buffers in the clock-tree stage, and with
+a full global route after the global-route repair in place of the incremental
+one that had not finished. It ran with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second attempt
+     - third attempt
+   * - placement-stage repair, added area
+     - 87,237 um2 (+11.8%)
+     - 98,122 um2 (+13.3%)
+   * - design area after placement, SRAMs included
+     - 1,936,162 um2
+     - 1,957,863 um2
+   * - clock tree, after repair (slow)
+     - setup -0.031 ns, hold +0.042 ns
+     - setup -1.111 ns, hold +0.026 ns
+   * - global route, 100 iterations
+     - 0 overflow after 36 extra iterations
+     - 3,951 overflow after 100, stage stopped
+
+The larger buffers added 21,700 um2 to a core that had routed with no room
+to spare, and the first global route never cleared. The exclusion of
+sg13g2_buf_1 was taken out of the flow again. The base closes those paths in
+its ECO round by resizing instead. The far-register leaf buffers and the full
+route after repair stay.
+
+Fourth attempt
+--------------
+
+The fourth attempt starts from the second attempt's placement, which the
+flow of the head of main reproduces unchanged, and runs scan stitching, the
+clock tree with leaf buffers for far registers, and the global route with a
+full route after repair.
