@@ -2,7 +2,10 @@ source $::env(PROJECT_DIR)/flow/open_design.tcl
 source $flow_dir/backend_report.tcl
 source $flow_dir/clock_leaves.tcl
 set ::clock_tree_built 1
-open_stage 6_final
+# The first round starts from the final stage's copy from before any round, each later one from the last round's
+# final views.
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_final"}]
+open_stage $source_stage
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -10,18 +13,13 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
 # PARASITICS
-# Sign-off's extraction where a run on this same database has left it, else the final stage's own, both at
-# sign-off's capacitance scale for each corner. The round never extracts, because extraction rewrites the routed
-# wires in place, and the detailed router then reads some of them back as diagonal (DRT-1010).
-set final_time [file mtime $build_dir/6_final.odb]
-set signoff_dir $::env(PROJECT_DIR)/build/signoff/codling_bhd-$outline_name/parasitics
-foreach {corner signoff_name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-    set spef $signoff_dir/$signoff_name.spef
-    if {![file exists $spef] || [file mtime $spef] < $final_time} {
-        set spef $build_dir/6_final_$corner.spef
-    }
-    if {![file exists $spef] || [file mtime $spef] < $final_time} {
-        error "no extraction of 6_final.odb for the $corner corner"
+# The final stage's extraction of the same database, at sign-off's capacitance scale for each corner. The round
+# never extracts, because extraction rewrites the routed wires in place, and the detailed router then reads some
+# of them back as diagonal (DRT-1010).
+foreach corner {slow fast} {
+    set spef $build_dir/${source_stage}_$corner.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/$source_stage.odb]} {
+        error "no extraction of $source_stage.odb for the $corner corner"
     }
     read_spef -corner $corner $spef
     set spef_files($corner) $spef
@@ -30,7 +28,7 @@ foreach {corner signoff_name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 report_stage 7_eco_start
 
 if {![grt::have_routes]} {
-    error "6_final.odb holds no global route"
+    error "$source_stage.odb holds no global route"
 }
 
 # STARTING STATE
@@ -82,9 +80,10 @@ foreach port [$block getBTerms] {
 }
 
 # FAR REGISTERS
-# Registers left on an inner tree net over 350 um from its buffer get a leaf buffer each (clock_leaves.tcl). The
+# Registers left on an inner tree net over 300 um from its buffer get a leaf buffer each (clock_leaves.tcl). The
 # threshold is higher than in the clock-tree stage, because every tree net that loses a register is routed again.
-puts "eco: [llength [give_far_registers_leaves 350 sg13g2_buf_8]] far register leaf buffers added"
+# At 350 um, a register 307 um from its buffer kept 156 ps of clock slew at the typical corner.
+puts "eco: [llength [give_far_registers_leaves 300 sg13g2_buf_8]] far register leaf buffers added"
 global_connect
 
 # ELECTRICAL LIMITS BY SIZING
@@ -101,6 +100,48 @@ proc limit_violators {} {
         }
     }
     return [lsort -unique $pins]
+}
+
+# A driver within a tenth of its Liberty capacitance limit counts too, because the extraction after the round's
+# routing differs a little. One such driver came out 0.2 fF over its 300 fF at sign-off.
+proc output_capacitance_limits {} {
+    set limits [dict create]
+    foreach path $::env(SLOW_LIB_FILES) {
+        set file [open $path]
+        set cell ""
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} continue
+            if {$cell ne "" && ![dict exists $limits $cell]
+                && [regexp {max_capacitance\s*:\s*"?([0-9.eE+-]+)"?} $line -> value]} {
+                dict set limits $cell $value
+            }
+        }
+        close $file
+    }
+    return $limits
+}
+set capacitance_limits [output_capacitance_limits]
+
+proc near_capacitance_limit {} {
+    set design_limit 0.27
+    set_max_capacitance $design_limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -max_count 100000 -no_line_splits
+    set text [sta::redirect_string_end]
+    set_max_capacitance 1000 [current_design]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name limit load]} continue
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {![dict exists $::capacitance_limits $cell]} continue
+        set load_pf [expr {$load * $design_limit / $limit}]
+        if {$load_pf > 0.9 * [dict get $::capacitance_limits $cell]} {
+            lappend pins $name
+        }
+    }
+    return $pins
 }
 
 proc stronger_master {master} {
@@ -127,6 +168,9 @@ proc stronger_master {master} {
 # A driver with no stronger size gets a buffer beside it, which takes over every load and the long wire.
 set slew_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set slew_buffers 0
+while {[$block findInst "eco_slew_buffer_$slew_buffers"] ne "NULL"} {
+    incr slew_buffers
+}
 proc buffer_driver {inst} {
     set block [ord::get_db_block]
     set output ""
@@ -148,14 +192,14 @@ proc buffer_driver {inst} {
     [$buffer findITerm X] connect $loads
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
-    puts "eco: [$inst getName] ([[$inst getMaster] getName]) has no stronger size and drives eco_slew_buffer_$::slew_buffers"
+    puts "eco: [$inst getName] has no stronger size than [[$inst getMaster] getName], buffer added"
     incr ::slew_buffers
 }
 
 for {set round 0} {$round < 3} {incr round} {
     set resized 0
     set drivers {}
-    foreach name [limit_violators] {
+    foreach name [lsort -unique [concat [limit_violators] [near_capacitance_limit]]] {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} {
             error "no pin $name in the timing graph"

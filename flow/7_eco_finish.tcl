@@ -43,7 +43,11 @@ proc violating_pins {report} {
 }
 
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+# Numbering goes on from the diodes of earlier rounds.
 set diodes 0
+while {[$block findInst "eco_antenna_$diodes"] ne "NULL"} {
+    incr diodes
+}
 for {set round 0} {$round < 3} {incr round} {
     set pins [violating_pins $report_dir/7_eco_antennas_$round.rpt]
     puts "antenna round $round: [llength $pins] violating pins"

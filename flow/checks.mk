@@ -3,9 +3,8 @@ CHECKS := build/checks
 SIGNOFF_CONFIG := signoff/codling_bhd.toml
 # The configuration reads the outline and its build folder from these.
 SIGNOFF_VARS = -D outline=$(OUTLINE) -D build=$(BUILD)
-# The ECO round (make eco) is left out, because on the third routed database it made setup worse
-# (runs/third_route.rst).
-FINAL_VIEWS := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
+# The final views are those that the ECO rounds write (runs/eco_rounds.rst).
+FINAL_VIEWS := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/7_eco.odb
 TCLSH := /usr/bin/tclsh
 
 .PHONY: signoff ci check-scan check-reset-x check-port-clocks check-topmetal2 check-floorplan-final

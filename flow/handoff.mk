@@ -2,7 +2,9 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_ODB ?= $(BUILD)/6_final.odb
 HANDOFF_GDS ?= $(BUILD)/6_final.gds
-HANDOFF_READY := $(HANDOFF_ODB)
+# The views are written from the database that the ECO rounds leave. A database from elsewhere is named with
+# HANDOFF_ODB, HANDOFF_GDS and HANDOFF_READY together.
+HANDOFF_READY ?= $(HANDOFF_ODB) $(BUILD)/7_eco.odb
 # Timing models and the SDC are timed with the extracted SPEF. Before routing, HANDOFF_PARASITICS=placement
 # estimates the wires from placement instead, for an early look at the port timing.
 HANDOFF_PARASITICS ?= spef

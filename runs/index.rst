@@ -218,3 +218,43 @@ corner (hold).
      - 0
      - 0 router, 0 antenna
      - not committed
+   * - reduced outline, sg13g2_buf_1 out of repair, third attempt (reduced_outline)
+     - global route, stopped
+     - -1.111 after the clock tree
+     - -14.51
+     - +0.004 (fast)
+     - 3,951 after 100 rounds
+     - not routed
+     - 1,957,863 um2 with SRAMs
+   * - reduced outline, second attempt's placement, full route after repair, fourth attempt (reduced_outline)
+     - global route after repair, stopped
+     - -6.192 before repair (flow's estimate)
+     - -372.5
+     - -0.820 (fast)
+     - 970 at 57.6% demand after repair
+     - not routed
+     -
+   * - ECO rounds, sizing, leaf buffer beside the register, first run (eco_rounds)
+     - GDS, final stage
+     - -0.289 (extraction)
+     - -1.70
+     - -0.209 (fast)
+     - 0
+     - 0 router, 0 antenna
+     - 879,055 um2
+   * - ECO rounds 1 and 2, far registers over 350 um (eco_rounds)
+     - GDS, sign-off after round 1
+     - +0.006 (sign-off, round 1); +0.052 (round 2)
+     - 0
+     - +0.021 (sign-off, fast, round 1)
+     - 0
+     - 0 router, DRC and LVS pass (round 1)
+     - 878,242 um2
+   * - ECO rounds 1 and 2, far registers over 300 um (eco_rounds)
+     - GDS, sign-off (recorded)
+     - +0.046 (sign-off)
+     - 0
+     - +0.030 (sign-off, fast)
+     - 0
+     - 0 router, DRC and LVS pass; 1 capacitance miss
+     - 879,710 um2, 60.6%

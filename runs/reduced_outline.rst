@@ -118,7 +118,37 @@ route after repair stay.
 Fourth attempt
 --------------
 
-The fourth attempt starts from the second attempt's placement, which the
-flow of the head of main reproduces unchanged, and runs scan stitching, the
-clock tree with leaf buffers for far registers, and the global route with a
-full route after repair.
+The fourth attempt started from the second attempt's placement, which the
+flow reproduces unchanged, and ran scan stitching, the clock tree with leaf
+buffers for far registers (placed beside their registers, as the clock-tree
+stage then did), and the global route with a full route after repair. It ran
+with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth attempt
+   * - clock tree, after repair (slow)
+     - setup -0.026 ns, hold +0.042 ns, 7 far registers given leaf buffers
+   * - first global route
+     - 0 overflow at 52.95% demand, after about 32 extra iterations
+   * - global-route estimate before repair
+     - setup -6.192 ns, 249 slew and 92 capacitance violations, clock
+       arrival spread 1.271 ns
+   * - repair_design
+     - 258 buffers in 205 nets, legalization moved cells by 60,696 um
+   * - full global route after repair
+     - 970 overflow at 57.57% demand after 100 iterations, stage stopped
+
+The full route after repair did what the incremental one could not, and
+finished, but the design no longer fits. Legalizing the 258 buffers moved
+cells across the logic band, and demand rose by 4.6 points. The congestion
+map shows every gcell of the logic band above 80% in both routes.
+
+The reduced outline has now missed global route in four attempts, each with a
+different change. What limits it is routing capacity in the logic band above
+the SRAM array: 57% of the open rows at placement, with the broadcast nets of
+the matcher, routes at 53% of the derated capacity before repair. A fifth
+attempt would need a different floorplan for this outline, for example SRAM
+pairs that leave taller logic rows. That is not done.

@@ -1,0 +1,163 @@
+ECO rounds on the third routed database
+=======================================
+
+The third routed database missed sign-off on setup (-0.113 ns), hold
+(-0.094 ns at SRAM data inputs), 1 slew and 6 capacitance limits, the eight
+unbuffered scan_out ports and 3 register clock pins over 150 ps of slew
+(runs/third_route.rst). The ECO round (flow/7_eco.tcl, 7_eco_finish.tcl)
+now fixes them on the routed database, and `make eco` runs it twice. The
+runs below started from the third database's final views and sign-off's
+extraction of them, with 6 threads.
+
+What changed in the round
+-------------------------
+
+The four earlier rounds repaired with buffers. A buffer splits a net, and the
+split nets lost their SPEF annotation, so the repair timed them with no wire
+at all and ended far from what extraction then read. The round now keeps
+every net's extracted wire wherever it can:
+
+- Slew and capacitance are repaired by resizing each driver over a limit to
+  twice its drive strength or more. The one driver with no stronger size
+  (an o21ai_1 into mask SRAM A_DIN[58]) gets a buffer beside it.
+- Setup is repaired by sizing alone (repair_timing with buffering, cloning,
+  pin swapping and buffer removal turned off).
+- The SPEF is read again after the edits that reconnect nets, so that the
+  tree nets that lost a register are annotated once more.
+- Hold is repaired with delay buffers at a margin of 0.03 ns. Their new nets
+  carry no wire in the estimate, which errs on the safe side for hold.
+- Registers on an inner tree net far from its buffer get a leaf buffer of
+  their own (flow/clock_leaves.tcl).
+
+First run
+---------
+
+The first run placed each far-register buffer beside its register, kept the
+global-route stage's layer reserve for the incremental route, and used a hold
+margin of 0.05 ns. Its repair reached setup +0.053 ns and hold +0.050 ns by
+its own estimate, and the route ended with no violation, but the final
+stage's extraction read setup -0.289 ns and fast hold -0.209 ns. We compared
+the worst setup path on both databases (OpenROAD, slow corner, each with its
+own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third database
+     - after the first run
+   * - net30834 (fanout30835/X, 8 loads), wire capacitance
+     - 0.330 pF
+     - 0.510 pF
+   * - fanout30830 delay
+     - 0.845 ns
+     - 1.317 ns
+   * - path slack
+     - +0.254 ns
+     - -0.289 ns
+
+No cell on that path had changed. The net had lost its wire because a load
+was resized, and the incremental global route took it around the full
+gcells. The worst hold path ended on a register whose new leaf buffer,
+beside the register, took 0.35 ns at the fast corner behind 418 um of tree
+wire. The round now keeps less routing reserve (Metal2 0.25, Metal3 0.15,
+above 0.05) and places the leaf buffer beside the tree net's driver, where it
+drives the long wire alone.
+
+Rounds with far registers over 350 um
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final stage, extracted)
+     - before
+     - round 1
+     - round 2
+   * - setup WNS, slow
+     - -0.113 ns
+     - +0.006 ns
+     - +0.052 ns
+   * - hold WNS, slow / fast
+     - -0.094 / -0.081 ns
+     - +0.074 / +0.021 ns
+     - +0.114 / +0.030 ns
+   * - slew / capacitance violations
+     - 1 / 6
+     - 0 / 0
+     - 0 / 0
+   * - register clock arrival spread, slow
+     - 0.419 ns
+     - 0.539 ns
+     - 0.539 ns
+   * - changes
+     -
+     - 8 port buffers, 7 leaf buffers, 6 drivers resized, 1 slew buffer,
+       20 cells upsized, 53 hold buffers, 657 nets routed again
+     - 4 cells upsized, 4 hold buffers, 22 nets routed again
+   * - router / antenna violations
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+
+``signoff run`` on round 1's views passed slack, electrical (port buffers
+among them), routing, antenna, LVS and IR, and failed only clocks::
+
+    FAIL  clocks       8 of 10 items passed, 282 s
+            fail slew/func/typ_1p20V_25C: 156.01 ps (at most 150),
+            u_occupancy.pair_address[27]$_DFFE_PN0P_/CLK; 1 of 4111 pins over
+
+That register hangs on a tree net 307 um from its buffer, under the round's
+threshold of 350 um. The threshold is now 300 um.
+
+Rounds with far registers over 300 um
+-------------------------------------
+
+The rounds ran again from the third database, as `make eco` runs them, with
+the threshold at 300 um. The second round's antenna step stopped once,
+because its diode names repeated those of the first round. It was run again
+with numbering that goes on from earlier rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final stage, extracted)
+     - round 1
+     - round 2
+   * - setup WNS, slow
+     - -0.434 ns
+     - +0.046 ns
+   * - hold WNS, slow / fast
+     - +0.074 / +0.023 ns
+     - +0.114 / +0.030 ns
+   * - slew / capacitance violations
+     - 0 / 0
+     - 0 / 0
+   * - changes
+     - 9 leaf buffers, 671 nets routed again
+     - 43 nets routed again
+
+Round 1 lost 0.43 ns on a broadcast net again (fanout29982 1.29 ns,
+fanout29981 1.02 ns), which round 2 resized. A full ``signoff run`` with
+``--record`` on round 2's views::
+
+    SIGNOFF FAIL codling_bhd-base (not signed off): 28 passed; failed:
+    electrical
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout33128/X
+    300.2 fF (at most 300)
+    setup_slack_ns=0.045699 hold_slack_ns=0.030289 power_mw=66.195
+
+Clocks now pass (worst clock pin 147.15 ps at the typical corner), and so do
+slack, DRC (2,111 s), LVS, routing, antenna and IR. The final stage had read
+no capacitance violation, because sign-off also counts the antenna diodes on
+the net. The round now resizes every driver within a tenth of its Liberty
+capacitance limit as well.
+
+A third round with that margin resized 18 drivers and routed 44 nets again,
+and its final stage read setup -0.031 ns on one endpoint: a resized lane
+register's net took a longer route. A fourth round is running.
+
+The project's own checks on round 2's views: scan shift passes, the
+four-state reset check passes, TopMetal2 passes, port-register clocks pass in
+both modes at both corners, and the floorplan check fails on utilization
+(60.6%).

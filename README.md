@@ -7,49 +7,51 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: not signed off.** The base outline's third routed database is
-routed to GDS with no router or antenna violation (runs/third_route.rst). A
-full `signoff run` on its final views, recorded in runs/signoff.csv, ends
-`SIGNOFF OPEN`: 26 checks pass, among them lock, DRC, LVS, routing, antenna
-and static IR drop (0.05% on VDD), and three stay open on the pending list:
-setup -0.113 ns on 11 endpoints and hold -0.094 ns at two SRAM data inputs,
-seven slew and capacitance misses with eight unbuffered scan_out ports, and
-three register clock pins over 150 ps of slew. Four ECO rounds
-(flow/7_eco.tcl) left the database worse or stopped, so the figures below are
-from the database before them. The reduced outline has no routed database.
-The open items below say what is missing and why.
+**Status: not signed off.** The base outline's third routed database,
+taken through two ECO rounds (runs/eco_rounds.rst), is routed to GDS with no
+router or antenna violation. A full `signoff run` on those views, recorded in
+runs/signoff.csv, passes 28 checks, among them slack, clocks, DRC, LVS,
+routing, antenna and static IR drop, and fails one: electrical, where one
+fanout buffer drives 300.2 fF against its limit of 300 fF. The ECO round now
+resizes drivers within a tenth of their limit, and further rounds on those
+views are under way. The reduced outline has no routed database: its global
+route overflowed in four attempts (runs/reduced_outline.rst). The open items
+below say what is missing and why.
 
-![Routed layout, base outline, third routed database](runs/routed_layout.png)
+![Routed layout, base outline, third routed database after two ECO rounds](runs/routed_layout.png)
 
 ## Targets
 
 Figures come from the runs named in the last column (records in runs/). The
-routed figures are from the third routed database before any ECO round:
-placement and scan stitch of commit 7d22719, clock tree, routing and final
-stage of commit ce3fc38. The head of main keeps those stages but for the
-scan-out port buffers, the global-route iteration limit, the ECO stage, the
-hand-off SPEF scale and the project's own checks. Its sign-off run is the one
-recorded in runs/signoff.csv. The RTL is frozen at the content of commit
-c2e29ef.
+routed figures are from the third routed database after two ECO rounds. It
+was placed by commit 7d22719 and taken through clock tree, routing and final
+stage by commit ce3fc38. The ECO rounds ran with the round scripts of this
+commit less the capacitance margin, from sign-off's extraction of the third
+database. `make` at this commit would rebuild the stages before the rounds
+with the scan-out port buffers in the scan stitch, far-register leaf buffers
+in the clock-tree stage and a full route after the global-route repair, and
+so would not give the same database. The RTL is frozen at the content of
+commit c2e29ef.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup -0.113 ns, 11 of 8,851 endpoints (second routed database -2.820 ns) | runs/third_route.rst |
-| hold, fast and slow corners | >= 0 | sign-off -0.094 ns (slow) and -0.081 ns (fast), at SRAM data inputs | runs/third_route.rst |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.046 ns (third database before the rounds -0.113 ns) | runs/eco_rounds.rst |
+| hold, fast and slow corners | >= 0 | sign-off +0.030 ns (fast) and +0.114 ns (slow), at SRAM data inputs | runs/eco_rounds.rst |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
-| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC; sign-off sdc, constrained and exceptions pass; port skew 0.125 ns | runs/third_route.rst |
-| latency | <= 8 cycles | 8 (bench_latency_cycles) | runs/third_route.rst |
-| throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | runs/third_route.rst |
-| modes | func and shift | both timed at sign-off | runs/third_route.rst |
-| full scan, clock gating | every flop, 8 chains | 4,111 scan flops in 8 chains (reset synchronizer outside); scan shift passes on the routed netlist; scan_out gated by test_mode; 24 template clock gates | runs/third_route.rst |
+| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC; sign-off sdc, constrained and exceptions pass; port skew 0.117 ns | runs/eco_rounds.rst |
+| latency | <= 8 cycles | 8 (bench_latency_cycles) | runs/eco_rounds.rst |
+| throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | runs/eco_rounds.rst |
+| modes | func and shift | both timed at sign-off | runs/eco_rounds.rst |
+| full scan, clock gating | every flop, 8 chains | 4,111 scan flops in 8 chains (reset synchronizer outside); scan shift passes on the routed netlist; scan_out gated by test_mode and buffered; 24 template clock gates | runs/eco_rounds.rst |
 | outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, bounding box 2.878 mm2; 44.0% of the scan netlist | runs/outline.rst |
 | pin edges | per the requirements | held by scripts/check_floorplan.tcl | check-floorplan |
-| layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5; grid Metal1 rails and TopMetal1 straps; no TopMetal2 shape | runs/third_route.rst, runs/wire_parasitics.rst |
-| routing, DRC, LVS | clean | 0 router and 0 antenna violations; routing, DRC and LVS pass (DRC without density, SRAMs as black boxes) | runs/third_route.rst |
-| static IR drop | 3% a rail | VDD 0.052%, VSS 0.076% at 65.95 mW | runs/third_route.rst |
-| cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed; 68,652 routed | runs/trial_synthesis.rst, runs/third_route.rst |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.9% branches; 30 of 30 and 20 of 20 | runs/third_route.rst |
-| reduced outline | signs off with the same targets | placed and clock tree built; global route reached 0 overflow, but its repair's incremental route did not finish | runs/reduced_outline.rst |
+| layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5; grid Metal1 rails and TopMetal1 straps; no TopMetal2 shape | runs/eco_rounds.rst, runs/wire_parasitics.rst |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | 1 pin over: fanout33128/X drives 300.2 fF against 300 fF at the slow corner; every port buffered | runs/eco_rounds.rst |
+| routing, DRC, LVS | clean | 0 router and 0 antenna violations; routing, DRC and LVS pass (DRC without density, SRAMs as black boxes) | runs/eco_rounds.rst |
+| static IR drop | 3% a rail | VDD 0.053%, VSS 0.077% at 66.2 mW | runs/eco_rounds.rst |
+| cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed; 68,732 routed | runs/trial_synthesis.rst, runs/eco_rounds.rst |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.9% branches; 30 of 30 and 20 of 20 | runs/eco_rounds.rst |
+| reduced outline | signs off with the same targets | not routed: global route overflowed in four attempts (3,951 and 970 in the last two) | runs/reduced_outline.rst |
 
 ## Test command
 
@@ -66,10 +68,12 @@ fresh clone with an empty HOME it took 15 minutes and gave `4 passed,
 0 failed` (commit b492721). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks (scan shift, four-state reset,
-port-register clocks, TopMetal2, floorplan on the final database). `make eco`
-runs the ECO round on the final database, in place. `make layer-rc` fits the
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the
+ECO rounds, and runs the whole sign-off and the project's own checks (scan
+shift, four-state reset, port-register clocks, TopMetal2, floorplan on the
+final database). `make eco` runs the ECO rounds alone: up to four, each on
+the views of the one before, until the final stage's extraction shows no
+setup, hold, slew or capacitance violation. `make layer-rc` fits the
 flow's wire values (flow/layer_rc.tcl) to a routed database and its sign-off
 extraction. `make OUTLINE=reduced` builds the reduced
 outline in build/reduced, `make handoff` writes the hand-off views (GDS, LEF,
@@ -100,24 +104,24 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- Setup -0.113 ns and hold -0.094 ns at sign-off on the third routed
-  database, slew and capacitance at 7 pins, the eight scan_out ports without
-  a port buffer (the scan stitch of later commits adds them), and 3 register
-  clock pins over 150 ps of slew at the typical corner.
-- The ECO round (`make eco`, outside `make signoff`) fixes those by its own
-  estimate, but none of its four runs improved the database: one aborted in
-  the global router's antenna repair, and the others ended at -0.630,
-  -1.802 and -0.213 ns of setup with worse hold. The repair works on nets
-  that it creates or reconnects with no parasitics (runs/third_route.rst).
-- The floorplan check on the final database fails on utilization: 60.5%
-  against the project's band of 40% to 60% (runs/third_route.rst).
+- Sign-off fails on one capacitance limit: fanout33128/X drives 300.2 fF
+  against 300 fF at the slow corner, on the views after two ECO rounds. The
+  round now also resizes drivers within a tenth of their limit, and further
+  rounds on those views are running.
+- The ECO rounds ran on the third routed database, which was built by
+  earlier commits. `make signoff` at this commit rebuilds the stages before
+  the rounds with later scripts, so it would not give the same database, and
+  that rebuild has not been run.
+- The floorplan check on the final database fails on utilization: 60.6%
+  against the project's band of 40% to 60% (runs/eco_rounds.rst).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
-- The reduced outline has no routed database. Its global route needed 100
-  congestion iterations, and the incremental route after repair did not
-  finish in 68 minutes (runs/reduced_outline.rst). Not signed off, no
-  hand-off views.
-- Hand-off views are written by `make handoff` and were tested on the
-  clock-tree database only; those of a routed database are not built.
+- The reduced outline has no routed database. Its global route overflowed in
+  four attempts, each with a different change, and what limits it is routing
+  capacity in the logic band above the SRAM array (runs/reduced_outline.rst).
+  Not signed off, no hand-off views, no pin comparison of routed databases.
+- Hand-off views of the base were written by `make handoff` from the views
+  after two ECO rounds with far registers over 350 um, not from the views
+  above.
 - The cell count is 1.5 times the estimate at the smallest template count the
   requirements allow.
 - The locked limits give `cells = 60000` as the planned size, where the
