@@ -102,8 +102,9 @@ proc limit_violators {} {
     return [lsort -unique $pins]
 }
 
-# A driver within a tenth of its Liberty capacitance limit counts too, because the extraction after the round's
-# routing differs a little. One such driver came out 0.2 fF over its 300 fF at sign-off.
+# A driver within 3% of its Liberty capacitance limit counts too, because sign-off adds the antenna diodes. One
+# driver that the final stage read under its 300 fF came out 0.2 fF over at sign-off. A margin of a tenth resized
+# 18 drivers, lane registers among them, and their rerouted nets cost setup.
 proc output_capacitance_limits {} {
     set limits [dict create]
     foreach path $::env(SLOW_LIB_FILES) {
@@ -123,7 +124,7 @@ proc output_capacitance_limits {} {
 set capacitance_limits [output_capacitance_limits]
 
 proc near_capacitance_limit {} {
-    set design_limit 0.27
+    set design_limit 0.29
     set_max_capacitance $design_limit [current_design]
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators -max_count 100000 -no_line_splits
@@ -137,7 +138,7 @@ proc near_capacitance_limit {} {
         set cell [[[$iterm getInst] getMaster] getName]
         if {![dict exists $::capacitance_limits $cell]} continue
         set load_pf [expr {$load * $design_limit / $limit}]
-        if {$load_pf > 0.9 * [dict get $::capacitance_limits $cell]} {
+        if {$load_pf > 0.97 * [dict get $::capacitance_limits $cell]} {
             lappend pins $name
         }
     }
@@ -245,11 +246,17 @@ report_stage 7_eco_edited
 
 # TIMING REPAIR BY SIZING
 # Setup is repaired by sizing alone, so that every net keeps its extracted wire. Hold gets delay buffers, whose
-# new nets have no wire in this estimate, so the hold figure errs on the safe side.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_last_gasp
+# new nets have no wire in this estimate, so the hold figure errs on the safe side. Each repair runs only where
+# its check fails, because every resized cell has its nets routed again, and in later rounds that moved the worst
+# path by up to 0.4 ns where the repair's estimate had met it.
+if {[sta::worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_last_gasp
+}
 # The hold margin is smaller than the flow's, because every old net carries its extracted wire here.
-repair_timing -hold -hold_margin 0.03
+if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {
+    repair_timing -hold -hold_margin 0.03
+}
 report_stage 7_eco_repaired
 
 # LEGALIZATION
