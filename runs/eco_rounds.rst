@@ -153,11 +153,78 @@ no capacitance violation, because sign-off also counts the antenna diodes on
 the net. The round now resizes every driver within a tenth of its Liberty
 capacitance limit as well.
 
-A third round with that margin resized 18 drivers and routed 44 nets again,
-and its final stage read setup -0.031 ns on one endpoint: a resized lane
-register's net took a longer route. A fourth round is running.
+A third round with a margin of a tenth resized 18 drivers and routed 44 nets
+again, and its final stage read setup -0.031 ns on one endpoint: a resized
+lane register's net took a longer route. A fourth round on those views
+resized two cells on that path and routed 6 nets again, and read -0.206 ns:
+each resize sends its nets through the global router again, and the worst
+path moved by more than the repair had gained.
+
+The round was then changed in two ways. A driver counts as near its
+capacitance limit within 3% rather than a tenth, and setup and hold are
+repaired only where they fail. On round 2's views that round resized three
+drivers (fanout30492, fanout33128 and the lane_valid[1] register) and routed
+10 nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final stage, extracted)
+     - round 2
+     - round 3, margin of a tenth
+     - round 4 after it
+     - round 3, margin of 3%, repair only where failing
+   * - setup WNS, slow
+     - +0.046 ns
+     - -0.031 ns
+     - -0.206 ns
+     - +0.038 ns
+   * - hold WNS, slow / fast
+     - +0.114 / +0.030 ns
+     - +0.114 / +0.030 ns
+     - +0.114 / +0.030 ns
+     - +0.114 / +0.030 ns
+   * - nets routed again
+     - 43
+     - 44
+     - 6
+     - 10
 
 The project's own checks on round 2's views: scan shift passes, the
 four-state reset check passes, TopMetal2 passes, port-register clocks pass in
 both modes at both corners, and the floorplan check fails on utilization
 (60.6%).
+
+Sign-off
+--------
+
+A full ``signoff run`` with ``--record`` on the views of that last round,
+from the project's root (``-D build=`` the round's views, 8 jobs)::
+
+    SIGNOFF PASS codling_bhd-base: 29 passed; not applicable: frozen,
+    rebuilt, levels, faults, record
+    PASS  electrical   19 of 19 items passed, 169 s
+    PASS  slack        39 of 39 items passed, 171 s
+    PASS  clocks       10 of 10 items passed, 287 s
+    PASS  lvs          11 of 11 items passed, 841 s
+    PASS  drc          3 of 3 items passed, 2242 s
+    setup_slack_ns=0.037529 hold_slack_ns=0.030289 power_mw=66.195
+
+The worst setup path runs from u_pair.lane_position[94] to
+u_matcher.lane_hit[131] (+0.038 ns), the worst hold path into bank 6's
+A_DIN[5] at the fast corner (+0.030 ns), and the worst clock pin has 147.5 ps
+of slew at the typical corner. Static IR drop is 0.053% on VDD and 0.077% on
+VSS. DRC ran without density checks and with the SRAMs as black boxes.
+
+The project's own checks on the same views: scan shift passes through all 8
+chains, the four-state reset check passes, port-register clocks pass in both
+modes at both corners, TopMetal2 passes, and the floorplan check fails on
+utilization (60.6%, 878,480 um2). `make handoff` wrote the hand-off views
+from these views.
+
+These views are not what `make` at the head of main rebuilds: the stages
+before the rounds come from commits 7d22719 and ce3fc38, rounds 1 and 2 ran
+before the 3% margin and the rule that repairs only failing checks, and round
+3 after them. A `make eco` of commit a5250ee on the third database, as make
+runs it, read setup -0.101 ns and hold +0.024 ns (fast) after its first
+round, and went on to its second.

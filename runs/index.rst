@@ -258,3 +258,11 @@ corner (hold).
      - 0
      - 0 router, DRC and LVS pass; 1 capacitance miss
      - 879,710 um2, 60.6%
+   * - ECO round 3 with a 3% capacitance margin on the views of rounds 1 and 2 (eco_rounds)
+     - GDS, sign-off (recorded), SIGNOFF PASS
+     - +0.038 (sign-off)
+     - 0
+     - +0.030 (sign-off, fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 879,720 um2, 60.6%

@@ -7,35 +7,35 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: not signed off.** The base outline's third routed database,
-taken through two ECO rounds (runs/eco_rounds.rst), is routed to GDS with no
-router or antenna violation. A full `signoff run` on those views, recorded in
-runs/signoff.csv, passes 28 checks, among them slack, clocks, DRC, LVS,
-routing, antenna and static IR drop, and fails one: electrical, where one
-fanout buffer drives 300.2 fF against its limit of 300 fF. The ECO round now
-resizes drivers within a tenth of their limit, and further rounds on those
-views are under way. The reduced outline has no routed database: its global
-route overflowed in four attempts (runs/reduced_outline.rst). The open items
-below say what is missing and why.
+**Status: base outline signed off, reduced outline not.** The base
+outline's third routed database, taken through three ECO rounds
+(runs/eco_rounds.rst), is routed to GDS with no router or antenna violation,
+and a full `signoff run` on its views ends `SIGNOFF PASS` (recorded in
+runs/signoff.csv). The project's own floorplan check still fails on
+utilization, and the database is not what `make` at this commit would
+rebuild. The reduced outline has no routed database: its global route
+overflowed in four attempts (runs/reduced_outline.rst). The open items below
+say what is missing and why.
 
-![Routed layout, base outline, third routed database after two ECO rounds](runs/routed_layout.png)
+![Routed layout, base outline, third routed database after three ECO rounds](runs/routed_layout.png)
 
 ## Targets
 
 Figures come from the runs named in the last column (records in runs/). The
-routed figures are from the third routed database after two ECO rounds. It
+routed figures are from the third routed database after three ECO rounds. It
 was placed by commit 7d22719 and taken through clock tree, routing and final
-stage by commit ce3fc38. The ECO rounds ran with the round scripts of this
-commit less the capacitance margin, from sign-off's extraction of the third
-database. `make` at this commit would rebuild the stages before the rounds
-with the scan-out port buffers in the scan stitch, far-register leaf buffers
-in the clock-tree stage and a full route after the global-route repair, and
-so would not give the same database. The RTL is frozen at the content of
-commit c2e29ef.
+stage by commit ce3fc38. The first two rounds ran with the round script of
+commit bbc3969 less its capacitance margin, from sign-off's extraction of the
+third database, and the third with the script of commit a5250ee. `make` at
+this commit would rebuild the stages before the rounds with later scripts
+(scan-out port buffers in the scan stitch, far-register leaf buffers in the
+clock-tree stage, a full route after the global-route repair) and run the
+rounds with one script, so it would not give the same database. The RTL is
+frozen at the content of commit c2e29ef.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.046 ns (third database before the rounds -0.113 ns) | runs/eco_rounds.rst |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.038 ns (third database before the rounds -0.113 ns) | runs/eco_rounds.rst |
 | hold, fast and slow corners | >= 0 | sign-off +0.030 ns (fast) and +0.114 ns (slow), at SRAM data inputs | runs/eco_rounds.rst |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
 | port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC; sign-off sdc, constrained and exceptions pass; port skew 0.117 ns | runs/eco_rounds.rst |
@@ -46,7 +46,8 @@ commit c2e29ef.
 | outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, bounding box 2.878 mm2; 44.0% of the scan netlist | runs/outline.rst |
 | pin edges | per the requirements | held by scripts/check_floorplan.tcl | check-floorplan |
 | layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5; grid Metal1 rails and TopMetal1 straps; no TopMetal2 shape | runs/eco_rounds.rst, runs/wire_parasitics.rst |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | 1 pin over: fanout33128/X drives 300.2 fF against 300 fF at the slow corner; every port buffered | runs/eco_rounds.rst |
+| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 147.5 ps; sign-off clocks passes in both modes | runs/eco_rounds.rst |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes; every switching port buffered | runs/eco_rounds.rst |
 | routing, DRC, LVS | clean | 0 router and 0 antenna violations; routing, DRC and LVS pass (DRC without density, SRAMs as black boxes) | runs/eco_rounds.rst |
 | static IR drop | 3% a rail | VDD 0.053%, VSS 0.077% at 66.2 mW | runs/eco_rounds.rst |
 | cell count | about 30,000 (24 to 48 templates) | 46,901 cells after scan replacement at 24 templates, the smallest count allowed; 68,732 routed | runs/trial_synthesis.rst, runs/eco_rounds.rst |
@@ -64,8 +65,8 @@ lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it took 15 minutes and gave `4 passed,
-0 failed` (commit b492721). Outside this workspace the lock check has no
+fresh clone with an empty HOME it took 18 minutes and gave `4 passed,
+0 failed` (commit bbc3969). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -104,14 +105,15 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- Sign-off fails on one capacitance limit: fanout33128/X drives 300.2 fF
-  against 300 fF at the slow corner, on the views after two ECO rounds. The
-  round now also resizes drivers within a tenth of their limit, and further
-  rounds on those views are running.
-- The ECO rounds ran on the third routed database, which was built by
-  earlier commits. `make signoff` at this commit rebuilds the stages before
-  the rounds with later scripts, so it would not give the same database, and
-  that rebuild has not been run.
+- The signed-off database is not reproducible from this commit. Its stages
+  before the ECO rounds ran at commits 7d22719 and ce3fc38, and its rounds
+  with three versions of the round script. `make eco` of commit a5250ee,
+  run on the third database as `make` runs it, read setup -0.101 ns after its
+  first round and was still running at this commit (runs/eco_rounds.rst).
+  The stages before the rounds have not been rebuilt with the later scripts.
+- The ECO rounds do not converge by themselves. Each resized cell sends its
+  nets through the global router again, and the worst path moved by up to
+  0.43 ns against the repair's own estimate (runs/eco_rounds.rst).
 - The floorplan check on the final database fails on utilization: 60.6%
   against the project's band of 40% to 60% (runs/eco_rounds.rst).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
@@ -119,9 +121,10 @@ the IHP SG13G2 kit.
   four attempts, each with a different change, and what limits it is routing
   capacity in the logic band above the SRAM array (runs/reduced_outline.rst).
   Not signed off, no hand-off views, no pin comparison of routed databases.
-- Hand-off views of the base were written by `make handoff` from the views
-  after two ECO rounds with far registers over 350 um, not from the views
-  above.
+- Hand-off views of the base were written by `make handoff` from the
+  signed-off views (GDS, LEF, netlist, SPEF and Liberty for each corner, SDC
+  for each mode). They are built, not committed, and no chip-level run has
+  read them.
 - The cell count is 1.5 times the estimate at the smallest template count the
   requirements allow.
 - The locked limits give `cells = 60000` as the planned size, where the
