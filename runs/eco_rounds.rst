@@ -5,7 +5,7 @@ The third routed database missed sign-off on setup (-0.113 ns), hold
 (-0.094 ns at SRAM data inputs), 1 slew and 6 capacitance limits, the eight
 unbuffered scan_out ports and 3 register clock pins over 150 ps of slew
 (runs/third_route.rst). The ECO round (flow/7_eco.tcl, 7_eco_finish.tcl)
-now fixes them on the routed database, and `make eco` runs it twice. The
+now fixes them on the routed database, and ``make eco`` runs up to four rounds. The
 runs below started from the third database's final views and sign-off's
 extraction of them, with 6 threads.
 
@@ -113,7 +113,7 @@ threshold of 350 um. The threshold is now 300 um.
 Rounds with far registers over 300 um
 -------------------------------------
 
-The rounds ran again from the third database, as `make eco` runs them, with
+The rounds ran again from the third database, as ``make eco`` runs them, with
 the threshold at 300 um. The second round's antenna step stopped once,
 because its diode names repeated those of the first round. It was run again
 with numbering that goes on from earlier rounds.
@@ -225,6 +225,31 @@ from these views.
 These views are not what `make` at the head of main rebuilds: the stages
 before the rounds come from commits 7d22719 and ce3fc38, rounds 1 and 2 ran
 before the 3% margin and the rule that repairs only failing checks, and round
-3 after them. A `make eco` of commit a5250ee on the third database, as make
-runs it, read setup -0.101 ns and hold +0.024 ns (fast) after its first
-round, and went on to its second.
+3 after them.
+
+``make eco`` of commit a5250ee
+------------------------------
+
+``make eco`` ran on the third database, with its final views and sign-off's
+extraction as 6_final_pre_eco, 6 threads and the stages before the rounds
+taken as they were (``-o 6_final.gds``). It stopped after two rounds, once
+the final stage's extraction was clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final stage, extracted)
+     - round 1
+     - round 2
+   * - setup WNS, slow
+     - -0.101 ns
+     - +0.044 ns
+   * - hold WNS, slow / fast
+     - +0.074 / +0.024 ns
+     - +0.074 / +0.024 ns
+   * - slew / capacitance violations
+     - 0 / 0
+     - 0 / 0
+   * - changes
+     - 9 leaf buffers, 11 drivers resized, 683 nets routed again
+     - 8 cells upsized, 16 nets routed again

@@ -65,8 +65,8 @@ lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it took 18 minutes and gave `4 passed,
-0 failed` (commit bbc3969). Outside this workspace the lock check has no
+fresh clone with an empty HOME it took 17 minutes and gave `4 passed,
+0 failed` (commit 805ff16). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -108,9 +108,10 @@ the IHP SG13G2 kit.
 - The signed-off database is not reproducible from this commit. Its stages
   before the ECO rounds ran at commits 7d22719 and ce3fc38, and its rounds
   with three versions of the round script. `make eco` of commit a5250ee,
-  run on the third database as `make` runs it, read setup -0.101 ns after its
-  first round and was still running at this commit (runs/eco_rounds.rst).
-  The stages before the rounds have not been rebuilt with the later scripts.
+  run on the third database as `make` runs it, stopped clean after two rounds
+  at setup +0.044 ns and hold +0.024 ns by the final stage's extraction; its
+  sign-off has not finished (runs/eco_rounds.rst). The stages before the
+  rounds have not been rebuilt with the later scripts.
 - The ECO rounds do not converge by themselves. Each resized cell sends its
   nets through the global router again, and the worst path moved by up to
   0.43 ns against the repair's own estimate (runs/eco_rounds.rst).
