@@ -253,3 +253,14 @@ the final stage's extraction was clean.
    * - changes
      - 9 leaf buffers, 11 drivers resized, 683 nets routed again
      - 8 cells upsized, 16 nets routed again
+
+A full ``signoff run`` on those views (``--out build/signoff/make_eco``, not
+recorded)::
+
+    SIGNOFF PASS codling_bhd-base: 30 passed; not applicable: frozen,
+    rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed
+    setup_slack_ns=0.043515 hold_slack_ns=0.024136 power_mw=66.192
+
+So the ECO stage as committed signs off the third database by itself. The
+own checks were not run on these views.

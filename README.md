@@ -108,10 +108,10 @@ the IHP SG13G2 kit.
 - The signed-off database is not reproducible from this commit. Its stages
   before the ECO rounds ran at commits 7d22719 and ce3fc38, and its rounds
   with three versions of the round script. `make eco` of commit a5250ee,
-  run on the third database as `make` runs it, stopped clean after two rounds
-  at setup +0.044 ns and hold +0.024 ns by the final stage's extraction; its
-  sign-off has not finished (runs/eco_rounds.rst). The stages before the
-  rounds have not been rebuilt with the later scripts.
+  run on the third database as `make` runs it, stopped clean after two rounds,
+  and its views also end `SIGNOFF PASS` (setup +0.044 ns, hold +0.024 ns,
+  not recorded; runs/eco_rounds.rst). The stages before the rounds have not
+  been rebuilt with the later scripts.
 - The ECO rounds do not converge by themselves. Each resized cell sends its
   nets through the global router again, and the worst path moved by up to
   0.43 ns against the repair's own estimate (runs/eco_rounds.rst).
