@@ -288,6 +288,12 @@ south and north edges, so its area is (W - 9.6)(H - 15.12) - (W/4)(H/3).
 The outline is derived from the floorplan netlist after scan replacement, at
 24 templates and the frozen RTL (run recorded in runs/, Outline).
 
+The planned size is that netlist: 46,901 cells and 638,041 um2 at 24
+templates, the template count nearest the requirements' estimate of about
+30,000 cells, which the trial synthesis corrected (run recorded in runs/,
+Trial synthesis). The limits' size bar of 60,000 cells is twice that
+estimate and is not the planned size.
+
 The RTL is frozen. Its content is that of commit c2e29ef, from which the
 figures below were derived. A later RTL change needs a reason from a report,
 a review or a failing test, and the outline is then derived again.

@@ -64,7 +64,7 @@ check-floorplan-final: $(BUILD)/6_final.odb
 # Rebuilds every view from the RTL, then runs the sign-off command and every own check before it fails.
 signoff: $(FINAL_VIEWS)
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
-	$(call STEP,signoff,$(call SIGNOFF_VERDICT,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS),signoff,PASS|OPEN)); \
+	$(call STEP,signoff,$(call SIGNOFF_VERDICT,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --record,signoff,PASS|OPEN)); \
 	$(call STEP,scan shift,$(SCAN_SHIFT)); \
 	$(call STEP,reset X,$(RESET_X)); \
 	$(call STEP,port clocks,$(PORT_CLOCKS)); \

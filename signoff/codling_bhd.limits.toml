@@ -52,3 +52,7 @@ max = 0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 2878388
