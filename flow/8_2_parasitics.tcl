@@ -27,8 +27,9 @@ define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # Sign-off times the slow corner with maximum and the fast corner with minimum capacitance, the extraction's
-# scaled by 1.12 and 0.88. The hand-off SPEF carries the same scale in its capacitance unit.
-set scale [dict get {slow 1.12 fast 0.88} $corner]
+# scaled by 1.12 and 0.88. The hand-off SPEF carries the same scale in its capacitance unit. The typical corner
+# keeps the extraction as it is.
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 set spef $::env(HANDOFF_DIR)/codling_bhd_$corner.spef
 write_spef $spef.nominal
 exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef.nominal > $spef

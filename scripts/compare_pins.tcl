@@ -1,20 +1,84 @@
 set_thread_count $::env(THREADS)
 
-# DATABASES
-proc open_block {path} {
-    if {![file exists $path]} {
-        error "no database $path"
+# VIEWS
+# Each outline is given as its routed database or as its LEF abstract. Both give every signal port's shapes as
+# {layer xMin yMin xMax yMax} in database units, the die box, and the number of TopMetal1 supply shapes.
+proc port_shapes {terms} {
+    set shapes [dict create]
+    foreach term $terms {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set boxes {}
+        foreach pin [expr {[string match *dbBTerm* $term] ? [$term getBPins] : [$term getMPins]}] {
+            foreach box [expr {[string match *dbBPin* $pin] ? [$pin getBoxes] : [$pin getGeometry]}] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set shapes [$term getName] $boxes
     }
-    set database [odb::dbDatabase_create]
-    odb::read_db $database $path
-    return [[$database getChip] getBlock]
+    return $shapes
 }
 
-set base [open_block $::env(CHECK_BASE)]
-set reduced [open_block $::env(CHECK_REDUCED)]
-set dbu [$base getDefUnits]
-if {[$reduced getDefUnits] != $dbu} {
-    error "the databases have [$base getDefUnits] and [$reduced getDefUnits] units per um"
+proc open_view {path} {
+    if {![file exists $path]} {
+        error "no view $path"
+    }
+    set database [odb::dbDatabase_create]
+    if {[file extension $path] eq ".lef"} {
+        odb::read_lef $database $::env(TECH_LEF)
+        set library [odb::read_lef $database $path]
+        set master [$library findMaster codling_bhd]
+        if {$master eq "NULL"} {
+            error "$path has no macro codling_bhd"
+        }
+        set terms [$master getMTerms]
+        lassign [$master getOrigin] x y
+        set die [list [expr {-$x}] [expr {-$y}] [expr {[$master getWidth] - $x}] [expr {[$master getHeight] - $y}]]
+        set dbu [[$database getTech] getDbUnitsPerMicron]
+        set supplies {}
+        foreach supply {VDD VSS} {
+            set count 0
+            set term [$master findMTerm $supply]
+            if {$term ne "NULL"} {
+                foreach pin [$term getMPins] {
+                    foreach box [$pin getGeometry] {
+                        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                            incr count
+                        }
+                    }
+                }
+            }
+            lappend supplies $count
+        }
+    } else {
+        odb::read_db $database $path
+        set block [[$database getChip] getBlock]
+        set terms [$block getBTerms]
+        set box [$block getDieArea]
+        set die [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set dbu [$block getDefUnits]
+        set supplies {}
+        foreach supply {VDD VSS} {
+            set count 0
+            set net [$block findNet $supply]
+            if {$net ne "NULL"} {
+                foreach wire [$net getSWires] {
+                    foreach box [$wire getWires] {
+                        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+                            incr count
+                        }
+                    }
+                }
+            }
+            lappend supplies $count
+        }
+    }
+    return [list $dbu $die [port_shapes $terms] $supplies]
+}
+
+lassign [open_view $::env(CHECK_BASE)] dbu base_die base_shapes base_supplies
+lassign [open_view $::env(CHECK_REDUCED)] reduced_dbu reduced_die reduced_shapes reduced_supplies
+if {$reduced_dbu != $dbu} {
+    error "the views have $dbu and $reduced_dbu units per um"
 }
 
 # STRIP
@@ -29,33 +93,13 @@ if {abs($strip - $strip_um * $dbu) > 1e-6} {
     error "strip of $strip_um um is not on the $dbu per um grid"
 }
 
-# PIN SHAPES
-# Every signal port's shapes as {layer xMin yMin xMax yMax}, in database units.
-proc port_shapes {block} {
-    set shapes [dict create]
-    foreach term [$block getBTerms] {
-        if {[$term getSigType] in {POWER GROUND}} continue
-        set boxes {}
-        foreach pin [$term getBPins] {
-            foreach box [$pin getBoxes] {
-                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        dict set shapes [$term getName] $boxes
-    }
-    return $shapes
-}
-
-set base_shapes [port_shapes $base]
-set reduced_shapes [port_shapes $reduced]
-
 # COMPARISON
 # The edge is read from the base: a pin on the die's bounding box is on that side, any other is on the notch.
 proc um {value} {
     return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
-set die [$base getDieArea]
+lassign $base_die die_x0 die_y0 die_x1 die_y1
 set rows {}
 set failures 0
 set south_base {}
@@ -69,13 +113,13 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $base_shapes] 
         continue
     }
     lassign [lindex $before 0] layer x0 y0 x1 y1
-    if {$x0 == [$die xMin]} {
+    if {$x0 == $die_x0} {
         set edge west
-    } elseif {$x1 == [$die xMax]} {
+    } elseif {$x1 == $die_x1} {
         set edge east
-    } elseif {$y0 == [$die yMin]} {
+    } elseif {$y0 == $die_y0} {
         set edge south
-    } elseif {$y1 == [$die yMax]} {
+    } elseif {$y1 == $die_y1} {
         set edge north
     } else {
         set edge notch
@@ -135,9 +179,9 @@ if {$order_base eq $order_reduced} {
 set lines {}
 lappend lines "base $::env(CHECK_BASE)"
 lappend lines "reduced $::env(CHECK_REDUCED)"
-foreach {label block} [list base $base reduced $reduced] {
-    set box [$block getDieArea]
-    lappend lines [format "%s die (%s, %s) to (%s, %s) um" $label [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+foreach label {base reduced} {
+    lassign [set ${label}_die] x0 y0 x1 y1
+    lappend lines [format "%s die (%s, %s) to (%s, %s) um" $label [um $x0] [um $y0] [um $x1] [um $y1]]
 }
 lappend lines "south strip [um $strip] um"
 lappend lines ""
@@ -146,24 +190,9 @@ lappend lines [format $format port layer edge "base x" "base y" "reduced x" "red
 foreach row $rows {
     lappend lines [format $format {*}$row]
 }
-foreach supply {VDD VSS} {
-    set counts {}
-    foreach block [list $base $reduced] {
-        set net [$block findNet $supply]
-        set count 0
-        if {$net ne "NULL"} {
-            foreach wire [$net getSWires] {
-                foreach box [$wire getWires] {
-                    if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
-                        incr count
-                    }
-                }
-            }
-        }
-        lappend counts $count
-    }
+foreach supply {VDD VSS} base_count $base_supplies reduced_count $reduced_supplies {
     lappend lines [format $format $supply TopMetal1 area - - - - - - \
-        "supply, [lindex $counts 0] and [lindex $counts 1] straps, not compared"]
+        "supply, $base_count and $reduced_count straps, not compared"]
 }
 lappend lines ""
 lappend lines $order_result

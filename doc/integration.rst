@@ -1,0 +1,404 @@
+Codling-BHD integration notes
+=============================
+
+Codling-BHD (``codling_bhd``) is one flat hard block in IHP SG13G2. It runs
+on one clock port at 120.24 MHz (8.32 ns) in functional mode and at 25 MHz
+in scan shift, with eight single-port SRAMs inside. These notes are for the
+chip team that places it. Behaviour and port timing are in the interface
+description (Codling-BHD interface), the floorplan and its derivation in the
+specification (Codling-BHD specification, Floorplan).
+
+All figures below come from the base outline's third routed database after
+three ECO rounds, the database that sign-off passed, unless a line says
+otherwise. We wrote its hand-off views with ``make handoff`` and read them
+back with ``make check-handoff`` (both with ``BUILD=build/handoff_dev`` and
+that database named by ``HANDOFF_ODB``, ``HANDOFF_GDS`` and
+``HANDOFF_READY``). We call that run "the hand-off run" below.
+
+The reduced outline has no routed database yet, so none of its views is
+built. Its outline and pin rules are given here for planning only.
+
+Views
+-----
+
+``make handoff`` writes these into ``$(BUILD)/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - notes
+   * - layout
+     - ``codling_bhd.gds``
+     - nothing on TopMetal2, no metal fill
+   * - abstract
+     - ``codling_bhd.lef``
+     - CLASS BLOCK, pins with layer and box, obstructions from Metal1 to TopMetal1 and OVERLAP over the L-shaped outline
+   * - netlist
+     - ``codling_bhd.v``
+     - no fill cells, no supply ports
+   * - parasitics
+     - ``codling_bhd_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - capacitance unit 1.12, 1 and 0.88 pF, as sign-off scales the extraction
+   * - timing models, functional
+     - ``codling_bhd_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one OpenROAD session a corner
+   * - timing models, shift
+     - ``codling_bhd_shift_slow.lib``, ``_shift_fast.lib``
+     - for the chip's scan timing
+   * - constraints
+     - ``codling_bhd_func.sdc``, ``codling_bhd_shift.sdc``
+     - for the block's own netlist, with its register names
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C for the cells). The kit's SRAM fast view is characterized at
+-55 C only, so every fast figure here, and the fast models, mix -40 C cells
+with -55 C SRAMs. Sign-off times the slow and fast corners. The typical
+model and SPEF are not signed off and serve estimates only.
+
+We ship a shift-mode model because the chip's scan chains pass through
+``scan_in`` and ``scan_out``, and in functional mode those ports have no arcs
+(``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` is gated to
+0). It is written at the slow and fast corners, where the chip's scan timing
+is signed off. At 40 ns the shift clock leaves wide setup margin, and the
+hold check at the fast corner is the one that matters.
+
+Outline
+-------
+
+The base outline is a rectangle with a notch at the northeast corner. In the
+block's own coordinates (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - base
+     - reduced
+   * - southwest
+     - (0.00, 0.00)
+     - (0.00, 64.26)
+   * - southeast
+     - (1934.40, 0.00)
+     - (1934.40, 64.26)
+   * - notch, east
+     - (1934.40, 992.82)
+     - (1934.40, 992.82)
+   * - notch, inner corner
+     - (1450.56, 992.82)
+     - (1450.56, 992.82)
+   * - notch, north
+     - (1450.56, 1488.00)
+     - (1450.56, 1488.00)
+   * - northwest
+     - (0.00, 1488.00)
+     - (0.00, 1488.00)
+
+The notch is 483.84 um wide and 495.18 um tall. The base outline covers
+2,638,799 um2 (as the OVERLAP bands of the abstract give it), within a
+2.878 mm2 bounding box. The reduced outline gives up a strip of 64.26 um
+(17 rows of 3.78 um) along the whole south edge. It is drawn in the base
+coordinates, so the west, north, notch and east edges stay where they are in
+the block's frame and only the south edge rises.
+
+The abstract writer counts the LEF SIZE from the origin, not from the die.
+For the base this is the same thing. For a reduced abstract it would claim
+the strip (1934.40 by 1488.00 um), and only its OVERLAP bands would be
+right. Before the reduced views are handed over, the abstract needs an
+ORIGIN of (0, -64.26) and a SIZE of 1934.40 by 1423.74 um. Its placement
+point is then its own southwest corner, which the chip places 64.26 um north
+of the base block's to keep the other edges' pins in place.
+
+Pins
+----
+
+Every signal pin is a 0.24 um wide shape on the die edge, on Metal2 for
+horizontal edges and Metal3 for vertical ones, 1 um deep. The full list with
+start, pitch and layer is the pin table of the floorplan scripts (Codling-BHD
+specification, Floorplan, Pins). By edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west, above the SRAM array
+     - near_valid, near_data[63:0]
+     - 65
+     - Metal3
+   * - north, west of the notch
+     - far_valid, far_data[63:0]
+     - 65
+     - Metal2
+   * - south, at the central channel
+     - hit_valid, hit_config, hit_orbit, hit_data[31:0]
+     - 35
+     - Metal2
+   * - notch floor and notch side
+     - trig_valid, trig_status, trig_data[31:0]
+     - 34
+     - Metal2 (floor), Metal3 (side)
+   * - east, under the notch
+     - clk, rst_n, scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - 20
+     - Metal3
+
+That makes 219 signal pins, 117 on Metal2 and 102 on Metal3. In the reduced
+outline every west, north, notch and east pin keeps its box, and every south
+pin moves north by exactly 64.26 um in the same order.
+``make compare-pins`` checks that rule on two databases or on two abstracts
+(``BASE_VIEW`` and ``REDUCED_VIEW``).
+
+Bits 15 and 47 of ``near_data`` and ``far_data`` are not used by the logic and
+have no timing arcs. They are present as pins and may be left unconnected or
+tied.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, which are its
+supply pins in the abstract and the GDS. Each strap is 4.0 um wide, and the
+straps of one net repeat every 34.2 um, with VDD and VSS alternating
+17.1 um apart (57 VDD and 56 VSS straps). West of the notch they run the full
+height, from y = 0 to 1488.00 um, and under the notch to y = 991.18 um. The
+chip connects its grid to them from TopMetal2. Inside, the straps reach the
+Metal1 rails through full via stacks, and the SRAMs' Metal4 stripes through
+the straps that cross them.
+
+Static IR drop at sign-off was 0.053% on VDD and 0.077% on VSS at 66.2 mW
+(recorded in the run records, ECO rounds on the third routed database,
+Sign-off). The requirement allows 3% a rail for the drops of all levels
+together. The block uses 1.8% of that on VDD and 2.6% on VSS, which leaves
+2.947% and 2.923% of the supply to the chip. We did not measure IR drop again
+for the hand-off.
+
+What the chip owns
+------------------
+
+- TopMetal2 belongs to the chip. The GDS has no shape on it, and the
+  abstract has no pin or obstruction on it, so the chip may route over the
+  whole block on TopMetal2. The chip must keep the kit's TM2.bR rule there:
+  5 um between TopMetal2 lines where one of them is wider than 5 um and they
+  run side by side for more than 50 um, power straps and rings included.
+- Metal fill and density are not done in the block. The GDS has no fill on
+  any layer, and sign-off DRC ran without density checks. The chip's fill
+  and density run must cover the block's area.
+- Metal1 to TopMetal1 are obstructed over the whole outline in the abstract.
+  The notch is free on every layer.
+
+Clock
+-----
+
+There is one clock port, ``clk``, on the east edge. The block's tree starts
+at the pin. The models carry the insertion delay as their clock tree path
+arcs, and the check and clock-to-output values count from the edge at the
+pin. The chip should balance its tree to the mean insertion.
+
+Clock insertion from the ``clk`` pin to every register and SRAM clock pin,
+with the extracted parasitics and without OCV derate (hand-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - rising edge, min to max
+     - falling edge, min to max
+     - input port registers, min to max
+   * - slow
+     - 1.863 to 2.457 ns
+     - 1.877 to 2.548 ns
+     - 1.996 to 2.218 ns
+   * - typical
+     - 1.210 to 1.693 ns
+     - 1.232 to 1.770 ns
+     - 1.307 to 1.484 ns
+   * - fast
+     - 0.841 to 1.257 ns
+     - 0.851 to 1.292 ns
+     - 0.932 to 1.071 ns
+
+The last column is the clock latency at the registers that capture the input
+ports, so its spread is the skew between port registers. Sign-off measured
+0.117 ns of port skew against its own reference (run records, ECO rounds on
+the third routed database), which is a different measure and is not repeated
+here.
+
+Port timing
+-----------
+
+The SDC budgets count from the mean clock arrival at the block's registers
+(the written SDC names the register nearest that mean as its reference pin).
+The models carry no budgets: write_timing_model sets the SDC's port delays,
+port loads, driving cells and OCV derate aside, and the arcs give what the
+block needs at its pins, counted from the edge at ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SDC budget
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - near_valid, near_data
+     - 3.7 ns input, minimum 0
+     - 0.769 ns
+     - 1.381 ns
+     - 0.067 ns
+     - 0.706 ns
+   * - far_valid, far_data
+     - 4.2 ns input, minimum 0
+     - 0.691 ns
+     - 1.458 ns
+     - 0.020 ns
+     - 0.738 ns
+   * - hit_valid, hit_config, hit_orbit, hit_data
+     - 3.3 ns input, minimum 0
+     - 1.839 ns
+     - 1.499 ns
+     - 0.561 ns
+     - 0.744 ns
+   * - scan_in (shift model)
+     - 8.0 ns input, minimum 0
+     - -0.665 ns
+     - 1.360 ns
+     - -0.446 ns
+     - 0.721 ns
+
+The setup and hold columns are the worst over the group's pins. The hold
+values are large because they include the clock insertion: data from a chip
+register clocked at the same insertion as the block's registers meets them
+with its own clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SDC budget
+     - clock to output at 10 fF, slow
+     - fast
+   * - trig_valid, trig_status, trig_data
+     - 4.2 ns output, minimum 0
+     - 2.534 to 3.029 ns
+     - 1.147 to 1.311 ns
+   * - scan_out (shift model)
+     - 8.0 ns output, minimum 0
+     - 2.655 to 3.790 ns
+     - 1.201 to 1.565 ns
+
+The shift budgets of 8.0 ns (a fifth of the shift period) are those of the
+shift SDC that sign-off timed. The interface description gives 10 ns.
+
+Notes for the chip's analysis:
+
+- The arcs have no OCV derate. The chip applies its own, as sign-off's 5%
+  for the block's own paths.
+- Time the models with a propagated clock. With an ideal clock OpenSTA takes
+  the clock tree path out of the model's clock-to-output and check values.
+- The model has one clock-to-output arc for each output, which serves early
+  analysis with the late value. The block's own early clock-to-output
+  matches it on the trigger word, but is up to 17 ps earlier on
+  ``scan_out`` at the slow corner (3 ps at the fast corner).
+- The functional models have no arcs on ``scan_en``, ``test_mode``,
+  ``scan_in`` and ``scan_out``, which case analysis holds or gates in that
+  mode. ``rst_n`` has a recovery arc only.
+- The models list ``VDD`` and ``VSS`` as plain input pins without arcs,
+  because write_timing_model writes no supply pins. They are to be left
+  unconnected in the chip's timing netlist.
+
+Reset
+-----
+
+``rst_n`` is active low. It clears every flip-flop asynchronously but not the
+SRAMs, and its release is synchronized by two flip-flops inside. The minimum
+pulse is four rising edges of ``clk`` with ``rst_n`` low. The third cycle
+after ``rst_n`` rises is the first in which the ports accept words. In
+functional mode the block's SDC bounds the reset path to half a period
+(4.16 ns) without hold check. In test mode ``test_mode`` bypasses the
+synchronizer, and the reset is bounded to 20 ns.
+
+Scan
+----
+
+Every flip-flop but the two reset synchronizer stages is a scan flip-flop in
+one of eight chains, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge.
+The chain list of this database has 513 or 514 flip-flops a chain. Shift runs
+at 25 MHz (40 ns) on ``clk`` with ``scan_en`` = 1 and ``test_mode`` = 1, which
+also opens the template clock gates. In functional mode both must be 0, and
+``scan_out`` then stays low. There are no lockup latches, because there is
+one clock.
+
+SRAMs
+-----
+
+The eight SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (seven)
+and ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (one). Their BIST ports are tied
+inactive (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN`` and
+``A_BIST_REN`` to 0, the BIST address, data and mask to 0), the bit mask
+``A_BM`` to all ones, and the delay select ``A_DLY`` to 1. None of these
+reach a block pin, so the chip can not run the SRAMs' BIST.
+
+The block's timing rests on the kit's SRAM Liberty views at all three
+corners, with ``max_capacitance`` of ``A_DOUT`` corrected from 6.4e-14 to
+0.064 pF in run-time copies. The fast view is at -55 C only, as noted
+above. The SRAMs are black boxes in sign-off DRC and LVS.
+
+Checks on the views
+-------------------
+
+``make check-handoff`` reads the views as the chip would and fails on any
+mismatch. It runs these steps and reports each:
+
+- the abstract and each model in OpenROAD, under a stub top level
+  (``scripts/handoff_top.v``) that drives ``near_valid`` and ``scan_in[0]``
+  from chip registers and captures ``trig_valid`` and ``scan_out[0]`` in
+  others. It checks the outline against the outline script, the
+  obstructions, every pin's layer and edge against the pin plan, the supply
+  pins, the model's pins against the abstract's, and that every connected
+  input has both checks and every output a clock-to-output arc.
+- the GDS in KLayout: every signal pin shape and label against the
+  abstract, the TopMetal1 supply pins against the abstract's straps, the
+  boundary against the OVERLAP bands, and no shape of any datatype on
+  TopMetal2.
+- each model against the block's own netlist and SPEF at its corner, in the
+  same conditions (no OCV, no driving cell, 10 fF on outputs): setup and
+  hold at every input pin, clock-to-output at every output pin, and the
+  clock insertion.
+
+The limit of that comparison is 5 ps, because both sides time the same
+paths in the same conditions and only the interpolation of the model's load
+table and its five-digit values can separate them. In the hand-off run the
+largest difference was 1.1 ps at the slow, 1.0 ps at the typical and 0.9 ps
+at the fast corner, each on the trigger word's clock-to-output, and the same
+for the shift models. Setup, hold and clock insertion agreed to 0.1 ps.
+
+Before this run the models were written from an SDC that kept
+``set_load``. write_timing_model then counted the 10 fF into the
+clock-to-output and its load table added it again, and the slow model's
+trigger word came out 49 ps late against the block (3.0785 against
+3.0292 ns at ``trig_data[16]``). The models are now written without
+``set_load`` and without ``set_driving_cell``.
+
+``make check-handoff-faults`` plants faults in copies of the views under
+``$(BUILD)/faults/handoff`` and expects each check to fail on its fault: a
+pin of the abstract moved by one track, a 10 um square on TopMetal2 in the
+GDS, a setup arc removed from the slow model, the typical model cut in half,
+the slow model's arcs under the fast model's name, and a west pin moved in a
+reduced abstract whose south pins were raised by the strip (which alone
+passes).
+
+Not covered
+-----------
+
+- The reduced outline's views are not built, and its abstract needs the
+  ORIGIN correction above.
+- No chip-level run has read the views. The stub top level is the nearest
+  we have.
+- IR drop, DRC and LVS figures are sign-off's, not repeated for the
+  hand-off.
+- The block is not reproducible from the current scripts. The views come
+  from the database that sign-off passed.
