@@ -318,6 +318,15 @@ a review or a failing test, and the outline is then derived again.
    * - core area, utilization
      - 2,595,412 um2, 44.0%
 
+The floorplan check holds the cell area, fill aside, within 1 point of the
+starting utilization at the scan netlist and within 4 points below to 16
+points above it later (40% to 60% in the base, 44% to 64% in the reduced
+outline). The signed-off base grew by 22% from the scan netlist without the
+buffers that timing-driven placement kept, 9.7 points at 44%, and the rest of
+the band is margin for hold buffers, port buffers and antenna diodes. The band
+is not widened to pass a run, because a design beyond it has outgrown the
+outline it was derived for.
+
 The reduced outline removes a south strip along the whole width. At 48% the
 core must be 1,143,897 + 638,041 / 0.48 = 2,473,149 um2, 122,263 um2 less,
 which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
@@ -331,6 +340,10 @@ which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
   read-data gates and the tie cells beside the SRAM pins, and across the top
   80 um of each channel, its mouth. The middle of each channel below the mouth
   is a placement keep-out and carries only routing.
+- Placement keeps no buffering from the timing-driven passes of the global
+  placer. Kept, those passes left 11,679 buffers (101,552 um2) in the
+  signed-off base of 879,720 um2, placed while the cells were still spread
+  over 0.63 overflow. Electrical repair buffers the placed netlist instead.
 - Logic band above the array. The pair unit sits at its west end, between
   the near pins and the far pins. The matcher fills the middle, with lanes in
   rows and templates in columns, so that each template's 65 bound and enable

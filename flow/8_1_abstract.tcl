@@ -67,11 +67,23 @@ close $source
 set lef ""
 set section before
 set layers {}
+set die [$block getDieArea]
+set die_x [format %.3f [expr {[$die xMin] / double($dbu)}]]
+set die_y [format %.3f [expr {[$die yMin] / double($dbu)}]]
+set die_width [format %.3f [expr {[$die dx] / double($dbu)}]]
+set die_height [format %.3f [expr {[$die dy] / double($dbu)}]]
 foreach line $lines {
     switch $section {
         before {
             if {$line eq "  OBS"} {
                 set section obstructions
+            } elseif {[regexp {^  FOREIGN (\S+) } $line -> cell]} {
+                # The reduced die starts 64.26 um up in the base frame, and the writer counts the size from 0,0.
+                # ORIGIN and FOREIGN move the macro's own origin to the die's southwest corner.
+                append lef "  FOREIGN $cell [format %.3f [expr {0.0 - $die_x}]] [format %.3f [expr {0.0 - $die_y}]] ;\n"
+                append lef "  ORIGIN [format %.3f [expr {0.0 - $die_x}]] [format %.3f [expr {0.0 - $die_y}]] ;\n"
+            } elseif {[regexp {^  SIZE } $line]} {
+                append lef "  SIZE $die_width BY $die_height ;\n"
             } else {
                 append lef $line \n
             }

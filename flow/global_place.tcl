@@ -65,7 +65,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "nets held out of timing-driven buffering: [llength $held_nets]"
-global_placement -timing_driven -routability_driven -density $density
+# The timing-driven passes repair the netlist only virtually. Kept, their buffers were 11,679 on the base's third
+# routed database, 101,552 um2 of its 879,720, placed while the cells were still spread over 0.63 overflow against
+# slacks that the held nets made hundreds of nanoseconds negative. repair_design below buffers the placed netlist.
+global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 foreach net $held_nets {
     $net setDoNotTouch 0
 }

@@ -152,3 +152,233 @@ the SRAM array: 57% of the open rows at placement, with the broadcast nets of
 the matcher, routes at 53% of the derated capacity before repair. A fifth
 attempt would need a different floorplan for this outline, for example SRAM
 pairs that leave taller logic rows. That is not done.
+
+Diagnosis
+---------
+
+We went back over the fourth attempt and the base's third database at the
+same stage, the first global route after the clock tree, before its repair.
+The routes were run again from the saved clock-tree databases with the
+global-route stage's settings, and lengths were read with
+``report_wire_length -global_route`` against the half-perimeter of each
+net's pins. The reduced outline's parasitics could not be estimated again
+from the saved route, so its slacks are those of the fourth attempt's own
+log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, first global route before repair
+     - reduced (fourth attempt)
+     - base (third database)
+   * - setup WNS, slow corner
+     - -6.192 ns
+     - -1.198 ns
+   * - hold WNS, slow corner
+     - -0.903 ns
+     - -0.155 ns
+   * - register clock arrival spread, slow
+     - 1.271 ns (0.648 ns after the tree)
+     - 0.631 ns
+   * - clock nets, routed over half-perimeter length
+     - 1.77 (580 nets)
+     - 1.69 (593 nets)
+
+The reduced outline's worst path runs from ``u_occupancy.g_bank[2].u_bank.gate_open``
+through four fanout buffers to an ``sg13g2_a221oi_1`` read gate, which
+takes 5.27 ns, and on to ``read_capture[52]``::
+
+   1.39    3.81 v u_occupancy.g_bank[2].u_bank.gate_open$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   1.91    5.72 v fanout31473/X (sg13g2_buf_1)
+   ...
+   5.27   13.42 ^ _169340_/Y (sg13g2_a221oi_1)
+   1.96   15.38 ^ place20511/X (sg13g2_buf_4)
+  -6.19   slack (VIOLATED)
+
+The gate stands in channel 1's pin strip at y = 421 um, 330 um below its
+load at the mouth, and the fanout net ``net31471`` has loads in channel 1
+(x 762 to 778 um) and in channel 2 (x 1,187 to 1,273 um), 857 um apart with
+banks 3 and 4 between them. Such a net can only reach the other channel over
+the SRAMs on Metal5 and down again in the far channel. The worst clock nets
+are the same kind: ``clknet_6_11_0_clk_regs`` joins leaf buffers in channels
+0 and 1 and was routed 3,449 um for 1,179 um of half-perimeter,
+``clknet_6_10_0`` 2,174 um for 955 um, and ``clknet_6_14_0`` 1,606 um for
+395 um. In the base the worst path starts at the matcher broadcast
+``u_pair.lane_position[63]`` (0.239 pF at its flop), and its launch clock
+crosses ``clknet_1_0_2_clk_regs``, a two-pin trunk net routed 1,202 um for
+197 um.
+
+The 970 overflow left after the fourth attempt's repair was not in the
+logic band at all (the picture below is the router's map of that route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - overflowed gcells, vertical
+   * - over the SRAMs and their pair gaps
+     - 755
+   * - channels below the mouths
+     - 208
+   * - logic band
+     - 0
+
+710 of those gcells have a vertical capacity of 0 and a use of 1. They are
+nets that reach a cell deep in a channel from another channel, cross the
+SRAMs on Metal5 and jog over them, where no vertical track exists. The gap
+of 5 ns is therefore not density alone: logic placed down the pin strips,
+far from the band and joined to other channels, made the long nets.
+
+.. image:: reduced_congestion_attempt4.png
+   :width: 600
+
+Cell area and free rows by region, in the placements before the rework (the
+base third database's placement and the fourth attempt's), with cells counted
+by their centres:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - base rows
+     - base cells
+     - reduced rows
+     - reduced cells
+   * - logic band
+     - 982,184 um2
+     - 623,620 um2, 63.5%
+     - 889,341 um2
+     - 620,264 um2, 69.7%
+   * - band under the notch
+     - 91,195 um2
+     - 59,944 um2, 65.7%
+     - 60,351 um2
+     - 43,749 um2, 72.5%
+   * - channel mouths
+     - 33,091 um2
+     - 24,195 um2, 73.1%
+     - 33,091 um2
+     - 26,323 um2, 79.5%
+   * - pin strips below the mouths
+     - 134,654 um2
+     - 89,116 um2, 66.2%
+     - 134,654 um2
+     - 101,929 um2, 75.7%
+   * - channel keep-outs
+     - 145,116 um2, blocked
+     - none
+     - 145,116 um2, blocked
+     - none
+
+The pin strips were meant for the 1,655 tie cells and the read gates, about
+9,000 um2, and held ten times that. Among the flops below the mouths in the
+base placement were 251 ``u_occupancy.pair_data`` bits, 35
+``read_capture`` bits and 34 ``u_decision.mask_word`` bits, about 550 in all,
+and each is a clock sink down a channel.
+
+The channels carry fewer nets than their width suggests. We counted the
+distinct nets with a vertical Metal2 or Metal4 wire across seven heights of
+each channel in the signed-off base (``6_final.def``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - width
+     - nets at 50 um
+     - at 400 um
+     - at 600 um
+     - at 780 um
+     - most
+   * - 0 (banks 0, 1)
+     - 100.5 um
+     - 43
+     - 131
+     - 153
+     - 154
+     - 154
+   * - 1 (banks 2, 3)
+     - 100.5 um
+     - 72
+     - 178
+     - 165
+     - 149
+     - 178
+   * - 2 (banks 4, 5)
+     - 100.5 um
+     - 61
+     - 163
+     - 193
+     - 144
+     - 193
+   * - 3 (bank 6, mask)
+     - 135.5 um
+     - 13
+     - 176
+     - 231
+     - 201
+     - 231
+
+With the global router's adjustments a micron of channel gives 3.0 vertical
+tracks (Metal2 at 0.55 of 2.08, Metal4 at 0.9 of 2.08), so the bank channels
+ran at up to 64% and the mask channel at 57%. The keep-outs block 0.145 mm2
+of rows, more than the strip's 0.124 mm2, but narrowing the channels to 75%
+of their tracks would free only about 0.06 mm2.
+
+The cells grew from the scan netlist's 638,041 um2 to the signed-off base's
+879,720 um2 (38%). By class, from the instance names in the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area
+     - share of the scan netlist
+   * - buffers kept from timing-driven global placement (``place*``)
+     - 11,679
+     - 101,552 um2
+     - 15.9%
+   * - fanout repair after placement (``fanout*``)
+     - 6,807
+     - 51,892 um2
+     - 8.1%
+   * - clock tree (``clkbuf*``, ``clkload*``, leaf buffers)
+     - 1,499
+     - 59,108 um2
+     - 9.3%
+   * - long-wire repair (``wire*``)
+     - 846
+     - 12,826 um2
+     - 2.0%
+   * - hold buffers
+     - 703
+     - 11,476 um2
+     - 1.8%
+   * - slew, capacitance and setup buffers (``load_slew``, ``max_cap``, ``rebuffer``, ECO)
+     - 83
+     - 1,281 um2
+     - 0.2%
+   * - port buffers, scan-out gates and scan buffers
+     - 222
+     - 1,673 um2
+     - 0.3%
+   * - antenna diodes
+     - 227
+     - 1,236 um2
+     - 0.2%
+   * - resized cells (difference)
+     - 268
+     - 689 um2
+     - 0.1%
+
+The broadcast nets among the repair buffers are ``scan_en`` (728 buffers,
+5,302 um2), the reset after its scan multiplexer (721 buffers, 5,253 um2) and
+the SRAM read-data outputs (about 100 a bank, for their 64 fF limit). The
+rest of the buffering spreads over 11,000 nets. The tree and the repairs
+proper come to about 20%, as expected on this kit. The timing-driven
+placement's buffers are the outlier: the placer repairs the netlist while
+its cells are still spread over 0.63 overflow, against slacks that the nets
+held out of its buffering make hundreds of nanoseconds negative
+(``Timing-driven: worst slack -2.465669e-07``), and keeps the result
+(``keep resizer changes at: 1``).
