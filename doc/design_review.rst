@@ -131,3 +131,110 @@ run that covers the finding. The runs are in the testbench, the assertions in
        orbit with the run bit applied to every slot of it, and with no
        synchronizing marker since. Otherwise veto and clean are zero.
      - run mask (fails when the rule ignores the run bit)
+
+Floorplan rework
+----------------
+
+The changed floorplan section of the specification was read against the
+requirements by a reviewer who had no part in it, with the placements of the
+rework in both outlines and the signed-off base of the earlier floorplan at
+hand. Measurements were made on those databases with odb scripts. The fix
+column says what was done; where it says "open", the finding stands in the
+README's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - Flat synthesis merges each bank's read gate, the pair OR and the
+       capture enable into ``a221oi`` cells. Of 321 cells that take bank read
+       data or a ``gate_open``, 112 combine banks in different channels
+       (``_169208_`` takes banks 1 and 2, channels 0 and 1). No such cell can
+       stand at one channel's mouth, so the specification's count of 128
+       read-data nets a channel did not hold.
+     - The soft pin strips and the count were withdrawn. Keeping the bank
+       module's gates as a hierarchy of their own, with the pair OR in a
+       module of its own, is open: it changes the netlist's names that the
+       constraints and sign-off read.
+     - placements exp B of both outlines (runs/, Reduced outline)
+   * - F2
+     - high
+     - The soft strips were not left empty. 153 of 384 read-gate cells in the
+       base and 266 in the reduced outline stood below the mouths, and global
+       placement diverged in both runs and went back to its snapshot at 0.25
+       overflow (GPL-0999). The floorplan check did not notice.
+     - Soft strips withdrawn. A floorplan rule that only tie cells and
+       buffers on SRAM nets stand below a mouth is open.
+     - placements exp B
+   * - F3
+     - high
+     - ``gate_open`` to ``read_capture`` and ``stage_read[1]`` to
+       ``read_capture`` are single-cycle paths across the array: -0.62 ns
+       (base) and -1.64 ns (reduced) at placement with ideal clocks, 2,200 to
+       3,070 um of path, five minimum fanout buffers taking 3.5 ns. Every
+       capture bit is at least 748 um from one end mouth.
+     - Open. The proposed two-cycle exception from ``gate_open`` needs an
+       assertion that reads are at least three cycles apart, which the
+       schedule assertions do not state as such.
+     - placements exp B
+   * - F4
+     - high
+     - The channel count ignored the power grid. Each bank channel has six
+       TopMetal1 straps with a via stack at every rail, which block 23.3 um
+       of Metal2 and Metal4, so a bank channel has about 233 tracks, not 303,
+       and the mask channel about 315, not 409. With ungated read data a
+       bank channel carries 206 nets, and channel 1 another 35 hit pins, 241
+       in all.
+     - The channels keep their widths and the read gates stay in the pin
+       strips, where a bank channel carried at most 193 nets in the routed
+       base. The specification no longer claims the track figures.
+     - crossing count on the routed base
+   * - F5
+     - medium
+     - The soft strips raised the open rows' utilization from 57.0% to 65.1%
+       in the reduced outline and its target density from 0.67 to 0.75, and
+       its placed WNS fell from -0.258 to -1.643 ns.
+     - Soft strips withdrawn.
+     - placements exp A and B of the reduced outline
+   * - F6
+     - low
+     - The specification gave only the upper bound of the floorplan check's
+       utilization band.
+     - Both bounds are given, with the scan netlist's own band.
+     - check-floorplan
+   * - F7
+     - low
+     - The count of kept timing-driven buffers (11,016 and 92,883 um2) came
+       from the placement log, and the signed-off base holds 11,679 such
+       buffers of 101,552 um2.
+     - The specification and the placement script quote the database.
+     - growth count on the signed-off base
+   * - F8
+     - medium
+     - The reason given for the 16 points (15 to 20% growth) did not match
+       the signed-off base, which grew 37.9%, or 22% without the kept
+       buffers.
+     - The specification gives the measured 22%.
+     - floorplan check on the final database of make signoff
+   * - F9
+     - low
+     - The notch floor at y = 992.82 um is 260.65 rows above the core
+       bottom, so the rows under the notch stop 6.24 um short of it. The
+       row core is 2,592,505 um2 against the formula's 2,595,412 um2.
+     - Open. Snapping the notch to the core's row grid moves the notch pins
+       of both outlines.
+     - check-floorplan
+   * - F10
+     - low
+     - The hit pins were said to be at the mouth of the central channel,
+       but they stand at the foot of channel 1, 228 um west of the die
+       centre, and the mouth is the top of a channel.
+     - The specification says the foot of channel 1.
+     - check-floorplan

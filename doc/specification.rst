@@ -311,7 +311,7 @@ a review or a failing test, and the outline is then derived again.
      - 1,143,897 + 638,041 / 0.44 = 2,593,990 um2
    * - height H, width W = 1.3 H
      - 1,488.00 um, 1,934.40 um
-   * - notch (on the site and row grid)
+   * - notch (on the die's site and row grid; the rows under it stop 6.24 um short)
      - 483.84 um by 495.18 um
    * - die bounding box
      - 2.878 mm2
@@ -351,9 +351,10 @@ which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
   east on Metal3 and Metal5. The decision unit and output register sit at the
   notch's inner corner, the updater over the channel mouths.
 - Pins. Near pins on the upper west edge, far pins on the north edge west of
-  the notch, hit pins at the mouth of the central channel on the south edge,
-  trigger pins on both inner notch edges near the corner, and clock, reset,
-  scan and test pins on the east edge just under the notch. West and east pins
+  the notch, hit pins on the south edge at the foot of channel 1 (banks 2 and
+  3), the channel nearest the middle of the die, trigger pins on both inner
+  notch edges near the corner, and clock, reset, scan and test pins on the
+  east edge just under the notch. West and east pins
   lie above the SRAM array in both outlines.
 - Power. Metal1 rails and vertical TopMetal1 straps, which are the block's
   supply pins, joined by a full via stack at every crossing. Metal5 stays

@@ -266,3 +266,35 @@ corner (hold).
      - 0
      - 0 router, DRC and LVS pass
      - 879,720 um2, 60.6%
+   * - reduced outline, fourth attempt's route read again: worst paths, clock nets, overflow by region (reduced_outline, Diagnosis)
+     - global route (diagnosis)
+     - -6.192 (reduced), -1.198 (base)
+     - not read
+     - -0.903 (slow, reduced)
+     - 970 after repair, 710 gcells over SRAMs with no vertical track
+     - not routed
+     - 792,265 um2 placed (reduced)
+   * - reduced outline, fifth attempt: no kept timing-driven buffering (reduced_outline)
+     - global route, stopped
+     - -0.258 placed; -0.319 after the tree
+     - -3.300 placed
+     - +0.035 (fast, after the tree)
+     - 1,531; first route not cleared after 55 extra iterations
+     - not routed
+     - 710,329 um2 placed
+   * - reduced and base, sixth attempt: soft keep-outs over the pin strips (reduced_outline)
+     - placement diverged; global route stopped
+     - -1.643 (reduced), -0.622 (base) placed
+     - -15.009, -6.675
+     - +0.032, +0.039 (fast, after the tree)
+     - 16,264 and 9,083
+     - not routed
+     - 719,239 and 724,691 um2 placed
+   * - reduced and base, seventh attempt: pin strips narrowed to 7.2 um (reduced_outline)
+     - legalization failed (DPL-0036)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read

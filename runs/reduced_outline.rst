@@ -382,3 +382,123 @@ its cells are still spread over 0.63 overflow, against slacks that the nets
 held out of its buffering make hundreds of nanoseconds negative
 (``Timing-driven: worst slack -2.465669e-07``), and keeps the result
 (``keep resizer changes at: 1``).
+
+Fifth attempt: no kept timing-driven buffering
+----------------------------------------------
+
+The first fix went at the largest cause of growth. Global placement now runs
+its timing-driven passes virtually (``-keep_resize_below_overflow 0``,
+``keep resizer changes at: 0`` in the log), and repair_design buffers the
+placed netlist. Placement at commit c2352b2's other settings, 4 threads
+(``exp_red``, ``exp_base``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - reduced, fourth attempt
+     - reduced, fifth
+     - base, fifth
+   * - cell area after placement
+     - 792,265 um2
+     - 710,329 um2
+     - 712,058 um2
+   * - logic band, use of its rows
+     - 69.7%
+     - 61.3%
+     - 55.9%
+   * - pin strips below the mouths, use
+     - 75.7%
+     - 76.4%
+     - 66.0%
+   * - placed WNS, TNS (slow)
+     - -0.294 ns, -2.065 ns
+     - -0.258 ns, -3.300 ns
+     - -1.514 ns, -7.522 ns
+   * - placement's congestion estimate
+     - 1,251
+     - 1,531 at 54.1%
+     - 476 at 51.7%
+   * - after the clock tree, setup and hold (slow)
+     - -0.026 ns, +0.042 ns
+     - -0.319 ns, +0.059 ns
+     - not run
+   * - first global route after the tree
+     - 0 overflow after about 32 extra iterations
+     - overflow left after 55 of 100 extra iterations, stopped
+     - not run
+
+The buffers went, but the pin strips stayed full, and the reduced outline's
+first route did not clear. The area gain is kept for both outlines. What
+limits the reduced outline is the logic down the pin strips, as the
+diagnosis found.
+
+Sixth attempt: soft keep-outs over the pin strips
+-------------------------------------------------
+
+The sixth attempt made the 25 um pin strips below the mouths soft keep-outs,
+which the global placer avoids and the legalizer ignores, so that the tie
+cells could still stand beside their pins (``exp_redB``, ``exp_baseB``).
+The strips then held 33,000 to 35,000 um2 of cells instead of 89,000 to
+103,000, and the clock-arrival spread after the tree fell from 0.540 to
+0.214 ns in the reduced outline and from 0.648 to 0.370 ns in the base. But
+global placement diverged in both outlines and went back to a snapshot at
+0.25 overflow::
+
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   [WARNING GPL-0999] Revert to iter: 2692 overflow: 0.250 HPWL: 2813800899
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - reduced
+     - base
+   * - open rows' utilization, target density
+     - 65.1%, 0.75
+     - 57.8%, 0.68
+   * - logic band, use of its rows
+     - 73.6%
+     - 63.5%
+   * - placed WNS, TNS (slow)
+     - -1.643 ns, -15.009 ns
+     - -0.622 ns, -6.675 ns
+   * - placement's congestion estimate
+     - 16,264 at 56.2%
+     - 9,083 at 54.9%
+   * - after the clock tree, setup and hold (slow)
+     - +0.090 ns, +0.037 ns
+     - -0.096 ns, +0.064 ns
+
+The unconverged placement left 266 of the 384 read-gate cells of the reduced
+outline below the mouths anyway, and flat synthesis had merged the read gates
+of banks in different channels into single ``a221oi`` cells, so the gates
+could not have stood at one mouth (design review, Floorplan rework, F1 and F2). The
+global routes were stopped before they finished, and the soft strips were
+withdrawn.
+
+Seventh attempt: narrow pin strips
+----------------------------------
+
+The seventh attempt kept the fifth's placement and narrowed the open pin
+strips below the mouths from 25 um to 7.2 um, with the rest of each channel a
+hard keep-out, so that the strips had room for the tie cells and little else
+(``exp_redD``, ``exp_baseD``). Legalization failed in both outlines::
+
+   Total Placement Failures:        130
+   [ERROR DPL-0036] Detailed placement failed.
+
+The cells that found no site were read-gate cells, wire buffers that repair
+put on the SRAM output nets, and tie cells: the global placer still pulled
+the read gates down to their SRAM pins, and the narrow strips could not hold
+them beside the ties. The reduced outline has now missed global route in
+seven attempts.
+
+What limits it is the placement of the read path. The read gates are merged
+across channels by flat synthesis, so they pull logic down the pin strips of
+two channels at once, and the nets between channels then cross the SRAMs,
+where no vertical track exists. A fix needs the netlist to keep each bank's
+gates apart (a hierarchy for the bank module and the pair OR), the gates
+placed at their pins by script, and a fence that keeps other logic out of
+the strips. None of that is done, so the reduced outline has no routed
+database, no sign-off and no hand-off views.
