@@ -7,15 +7,18 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: base outline signed off, reduced outline not.** The base
-outline's third routed database, taken through three ECO rounds
-(runs/eco_rounds.rst), is routed to GDS with no router or antenna violation,
-and a full `signoff run` on its views ends `SIGNOFF PASS` (recorded in
-runs/signoff.csv). The project's own floorplan check still fails on
-utilization, and the database is not what `make` at this commit would
-rebuild. The reduced outline has no routed database: its global route
-overflowed in four attempts (runs/reduced_outline.rst). The open items below
-say what is missing and why.
+**Status: base outline signed off on a database that this commit does not
+rebuild; reduced outline not routed.** The base outline's third routed
+database, taken through three ECO rounds (runs/eco_rounds.rst), ends
+`SIGNOFF PASS` (recorded in runs/signoff.csv), but its stages ran at older
+commits and its cells fill 60.6% of the core, over the floorplan check's 60%.
+Placement now keeps no timing-driven buffering, which took 101,552 um2 of
+that database's 879,720 um2 (runs/reduced_outline.rst, Diagnosis), and a
+rebuild of the base by `make signoff` from a clean checkout of commit 16cc646
+has not finished. The reduced outline missed global route in seven attempts:
+logic in the channels' pin strips, joined across the array by read gates
+that synthesis merged across channels, makes nets that cross the SRAMs where
+no vertical track exists (runs/reduced_outline.rst).
 
 ![Routed layout, base outline, third routed database after three ECO rounds](runs/routed_layout.png)
 
@@ -107,22 +110,22 @@ the IHP SG13G2 kit.
 
 - The signed-off database is not reproducible from this commit. Its stages
   before the ECO rounds ran at commits 7d22719 and ce3fc38, and its rounds
-  with three versions of the round script. `make eco` of commit a5250ee,
-  run on the third database as `make` runs it, stopped clean after two rounds,
-  and its views also end `SIGNOFF PASS` (setup +0.044 ns, hold +0.024 ns,
-  not recorded; runs/eco_rounds.rst). The stages before the rounds have not
-  been rebuilt with the later scripts.
+  with three versions of the round script. The rebuild by `make signoff` at
+  commit 16cc646 has not finished, and its figures are not in this README.
 - The ECO rounds do not converge by themselves. Each resized cell sends its
   nets through the global router again, and the worst path moved by up to
   0.43 ns against the repair's own estimate (runs/eco_rounds.rst).
-- The floorplan check on the final database fails on utilization: 60.6%
+- The floorplan check on the signed-off database fails on utilization: 60.6%
   against the project's band of 40% to 60% (runs/eco_rounds.rst).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
-- The reduced outline has no routed database. Its global route overflowed in
-  four attempts, each with a different change, and what limits it is routing
-  capacity in the logic band above the SRAM array (runs/reduced_outline.rst).
-  Not signed off, no hand-off views, no pin comparison of routed databases.
-- Hand-off views of the base were written by `make handoff` from the
-  signed-off views (GDS, LEF, netlist, SPEF and Liberty for each corner, SDC
-  for each mode). They are built, not committed, and no chip-level run has
-  read them.
+- The reduced outline has no routed database after seven attempts
+  (runs/reduced_outline.rst). A fix needs each bank's read gates kept apart
+  in the netlist, placed at their pins, and a fence that keeps other logic out
+  of the pin strips. Not signed off, no hand-off views, no pin comparison of
+  routed databases.
+- Findings F1 to F5 and F9 of the floorplan review are open (design review,
+  Floorplan rework).
+- Hand-off views of the base are written by `make handoff` and read back by
+  `make check-handoff` (11 passed on the signed-off views). They are built,
+  not committed, and no chip-level run has read them. The reduced outline's
+  abstract gets its own ORIGIN and SIZE, which no reduced view has tried yet.
