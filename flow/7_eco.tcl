@@ -253,6 +253,39 @@ if {[sta::worst_slack -max -corner slow] < 0} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -skip_buffer_removal -skip_last_gasp
 }
+# SETUP AT SINGLE-SIZE GATES
+# Some gates come in one size only, and sizing cannot speed them up. Where such a gate on a failing path takes over
+# a nanosecond into a wire longer than 100 um, it gets a buffer beside it, which takes the wire. On the base built
+# without kept placement buffers, an sg13g2_a221oi_1 took 2.81 ns into a single load 285 um away.
+proc single_size_drivers {} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0 \
+        -format full -digits 3
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s+([0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> delay name pin cell]} {
+            continue
+        }
+        if {$delay < 1.0} continue
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [stronger_master [$inst getMaster]] ne "NULL"} continue
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL" || ![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        set box [[$term getNet] getTermBBox]
+        if {[$box dx] + [$box dy] < 100 * [[ord::get_db_block] getDefUnits]} continue
+        if {[lsearch -exact $drivers $inst] < 0} {
+            lappend drivers $inst
+        }
+    }
+    return $drivers
+}
+if {[sta::worst_slack -max -corner slow] < 0} {
+    foreach inst [single_size_drivers] {
+        buffer_driver $inst
+    }
+}
+
 # The hold margin is smaller than the flow's, because every old net carries its extracted wire here.
 if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {
     repair_timing -hold -hold_margin 0.03

@@ -298,3 +298,11 @@ corner (hold).
      - not read
      - not routed
      - not read
+   * - reduced, eighth attempt: Metal2 freed in the channel keep-outs at global route (reduced_outline)
+     - global route, not cleared after 91 extra iterations
+     - not read
+     - not read
+     - not read
+     - not read (report not written)
+     - not routed
+     - 710,329 um2 placed

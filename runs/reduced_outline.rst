@@ -494,6 +494,14 @@ the read gates down to their SRAM pins, and the narrow strips could not hold
 them beside the ties. The reduced outline has now missed global route in
 seven attempts.
 
+An eighth attempt routed the fifth attempt's clock-tree database again with
+Metal2 freed in the channel keep-outs (a region adjustment of 0.1 where the
+stage gives 0.45, since no cell there needs pin access), 8 threads
+(``exp_redE``). The first route still did not clear: the router gave up
+after 91 extra iterations (``GRT-0230 Congestion iterations cannot increase
+overflow``). The run then stopped on writing its congestion report to a
+folder that did not exist, so its count and map were not read.
+
 What limits it is the placement of the read path. The read gates are merged
 across channels by flat synthesis, so they pull logic down the pin strips of
 two channels at once, and the nets between channels then cross the SRAMs,

@@ -15,7 +15,7 @@ commits and its cells fill 60.6% of the core, over the floorplan check's 60%.
 Placement now keeps no timing-driven buffering, which took 101,552 um2 of
 that database's 879,720 um2 (runs/reduced_outline.rst, Diagnosis), and a
 rebuild of the base by `make signoff` from a clean checkout of commit 16cc646
-has not finished. The reduced outline missed global route in seven attempts:
+has not finished. The reduced outline missed global route in eight attempts:
 logic in the channels' pin strips, joined across the array by read gates
 that synthesis merged across channels, makes nets that cross the SRAMs where
 no vertical track exists (runs/reduced_outline.rst).
@@ -118,7 +118,7 @@ the IHP SG13G2 kit.
 - The floorplan check on the signed-off database fails on utilization: 60.6%
   against the project's band of 40% to 60% (runs/eco_rounds.rst).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
-- The reduced outline has no routed database after seven attempts
+- The reduced outline has no routed database after eight attempts
   (runs/reduced_outline.rst). A fix needs each bank's read gates kept apart
   in the netlist, placed at their pins, and a fence that keeps other logic out
   of the pin strips. Not signed off, no hand-off views, no pin comparison of
