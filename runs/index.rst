@@ -306,3 +306,11 @@ corner (hold).
      - not read (report not written)
      - not routed
      - 710,329 um2 placed
+   * - base rebuilt by make signoff at commit 16cc646, no kept timing-driven buffering (closure)
+     - final stage, stopped in the first ECO round
+     - -0.946 (final stage)
+     - -5.134
+     - -0.091 (fast), -0.166 (slow)
+     - 0 at global route
+     - 0 router, 0 antenna
+     - 796,625 um2, 54.9%

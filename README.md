@@ -55,7 +55,7 @@ frozen at the content of commit c2e29ef.
 | static IR drop | 3% a rail | VDD 0.053%, VSS 0.077% at 66.2 mW | runs/eco_rounds.rst |
 | cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 in the limits | planned size 46,901 cells after scan replacement at 24 templates, the count nearest the estimate; 68,732 routed | runs/trial_synthesis.rst, runs/eco_rounds.rst |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.9% branches; 30 of 30 and 20 of 20 | runs/eco_rounds.rst |
-| reduced outline | signs off with the same targets | not routed: global route overflowed in four attempts (3,951 and 970 in the last two) | runs/reduced_outline.rst |
+| reduced outline | signs off with the same targets | not routed: eight attempts missed global route or legalization; the overflow lies over the SRAMs and down the channels, none in the logic band | runs/reduced_outline.rst |
 
 ## Test command
 
@@ -82,7 +82,13 @@ flow's wire values (flow/layer_rc.tcl) to a routed database and its sign-off
 extraction. `make OUTLINE=reduced` builds the reduced
 outline in build/reduced, `make handoff` writes the hand-off views (GDS, LEF,
 netlist, SPEF, Liberty for each corner, SDC for each mode), and
-`make compare-pins` compares the pins of the two outlines. Stages redo when
+`make compare-pins` compares the pins of the two outlines, as databases or
+as LEF abstracts. `make check-handoff` reads the hand-off views back as an
+integrator would (LEF and Liberty under a small top level, GDS pins against
+the LEF) and compares the models' port timing with the block's own at each
+corner; `make check-handoff-faults` and `make check-pin-faults` see those
+checks fail on planted faults. The chip team's notes are in
+doc/integration.rst. Stages redo when
 the content of their sources changes.
 
 ## Tools
