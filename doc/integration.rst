@@ -8,12 +8,14 @@ chip team that places it. Behaviour and port timing are in the interface
 description (Codling-BHD interface), the floorplan and its derivation in the
 specification (Codling-BHD specification, Floorplan).
 
-All figures below come from the base outline's third routed database after
-three ECO rounds, the database that sign-off passed, unless a line says
-otherwise. We wrote its hand-off views with ``make handoff`` and read them
-back with ``make check-handoff`` (both with ``BUILD=build/handoff_dev`` and
-that database named by ``HANDOFF_ODB``, ``HANDOFF_GDS`` and
-``HANDOFF_READY``). We call that run "the hand-off run" below.
+All figures below come from the base outline's signed-off database, unless a
+line says otherwise. Sign-off figures are those of make signoff of the base
+at commit a18d11d, which gave ``SIGNOFF PASS`` with 29 checks. Its stages
+through the final one were built from a clean checkout of commit 16cc646, and
+make redid only the ECO rounds and sign-off at a18d11d (run records, Closure
+by class). ``make handoff`` then wrote the views from that run's final
+database in its own build folder. Hand-off figures are those of make
+check-handoff on those views, which passed all 11 of its steps.
 
 The reduced outline has no routed database yet, so none of its views is
 built. Its outline and pin rules are given here for planning only.
@@ -164,15 +166,17 @@ supply pins in the abstract and the GDS. Each strap is 4.0 um wide, and the
 straps of one net repeat every 34.2 um, with VDD and VSS alternating
 17.1 um apart (57 VDD and 56 VSS straps). West of the notch they run the full
 height, from y = 0 to 1488.00 um, and under the notch to y = 991.18 um. The
-chip connects its grid to them from TopMetal2. Inside, the straps reach the
+abstract gives them as 156 VDD and 154 VSS pin shapes, counting the short
+pieces at the die edges. The chip connects its grid to them from TopMetal2. Inside, the straps reach the
 Metal1 rails through full via stacks, and the SRAMs' Metal4 stripes through
 the straps that cross them.
 
-Static IR drop at sign-off was 0.053% on VDD and 0.077% on VSS at 66.2 mW
-(recorded in the run records, ECO rounds on the third routed database,
+In make signoff of the base at commit a18d11d the static IR drop was 0.044%
+on VDD (0.527 mV) and 0.067% on VSS (0.804 mV) at 64.0 mW, the power of the
+testbench workload at the typical corner (run records, Closure by class,
 Sign-off). The requirement allows 3% a rail for the drops of all levels
-together. The block uses 1.8% of that on VDD and 2.6% on VSS, which leaves
-2.947% and 2.923% of the supply to the chip. We did not measure IR drop again
+together. The block uses 1.5% of that on VDD and 2.2% on VSS, which leaves
+2.956% and 2.933% of the supply to the chip. We did not measure IR drop again
 for the hand-off.
 
 What the chip owns
@@ -197,8 +201,9 @@ at the pin. The models carry the insertion delay as their clock tree path
 arcs, and the check and clock-to-output values count from the edge at the
 pin. The chip should balance its tree to the mean insertion.
 
-Clock insertion from the ``clk`` pin to every register and SRAM clock pin,
-with the extracted parasitics and without OCV derate (hand-off run):
+Clock insertion from the ``clk`` pin to every register and SRAM clock pin
+(4,119 pins), with the extracted parasitics and without OCV derate (make
+check-handoff on those views):
 
 .. list-table::
    :header-rows: 1
@@ -208,23 +213,28 @@ with the extracted parasitics and without OCV derate (hand-off run):
      - falling edge, min to max
      - input port registers, min to max
    * - slow
-     - 1.863 to 2.457 ns
-     - 1.877 to 2.548 ns
-     - 1.996 to 2.218 ns
+     - 1.770 to 2.222 ns
+     - 1.850 to 2.309 ns
+     - 1.866 to 1.997 ns
    * - typical
-     - 1.210 to 1.693 ns
-     - 1.232 to 1.770 ns
-     - 1.307 to 1.484 ns
+     - 1.161 to 1.530 ns
+     - 1.206 to 1.605 ns
+     - 1.221 to 1.324 ns
    * - fast
-     - 0.841 to 1.257 ns
-     - 0.851 to 1.292 ns
-     - 0.932 to 1.071 ns
+     - 0.820 to 1.137 ns
+     - 0.828 to 1.169 ns
+     - 0.863 to 0.950 ns
 
 The last column is the clock latency at the registers that capture the input
-ports, so its spread is the skew between port registers. Sign-off measured
-0.117 ns of port skew against its own reference (run records, ECO rounds on
-the third routed database), which is a different measure and is not repeated
-here.
+ports, so its spread is the skew between port registers. That spread is
+0.130 ns at the slow corner, 0.103 ns at typical and 0.087 ns at fast.
+
+In make signoff of the base at commit a18d11d the port skew was 0.087 ns at
+the slow corner, 0.055 ns at typical and 0.053 ns at fast, over 243 port
+registers. Sign-off takes it as the largest distance between a port
+register's clock arrival and the mean arrival over the whole tree. That is a
+different measure from the spread above, and the two agree at 0.087 ns only
+by chance.
 
 Port timing
 -----------
@@ -246,30 +256,31 @@ block needs at its pins, counted from the edge at ``clk``.
      - hold, fast
    * - near_valid, near_data
      - 3.7 ns input, minimum 0
-     - 0.769 ns
-     - 1.381 ns
-     - 0.067 ns
-     - 0.706 ns
+     - 0.709 ns
+     - 1.492 ns
+     - 0.090 ns
+     - 0.712 ns
    * - far_valid, far_data
      - 4.2 ns input, minimum 0
-     - 0.691 ns
-     - 1.458 ns
-     - 0.020 ns
-     - 0.738 ns
+     - 0.986 ns
+     - 1.440 ns
+     - 0.170 ns
+     - 0.699 ns
    * - hit_valid, hit_config, hit_orbit, hit_data
      - 3.3 ns input, minimum 0
-     - 1.839 ns
-     - 1.499 ns
-     - 0.561 ns
-     - 0.744 ns
+     - 2.033 ns
+     - 1.443 ns
+     - 0.595 ns
+     - 0.714 ns
    * - scan_in (shift model)
      - 8.0 ns input, minimum 0
-     - -0.665 ns
-     - 1.360 ns
+     - -0.810 ns
+     - 1.331 ns
      - -0.446 ns
-     - 0.721 ns
+     - 0.663 ns
 
-The setup and hold columns are the worst over the group's pins. The hold
+The setup and hold columns are the worst over the group's pins, as make
+check-handoff on those views read them from the models. The hold
 values are large because they include the clock insertion: data from a chip
 register clocked at the same insertion as the block's registers meets them
 with its own clock-to-output.
@@ -283,12 +294,12 @@ with its own clock-to-output.
      - fast
    * - trig_valid, trig_status, trig_data
      - 4.2 ns output, minimum 0
-     - 2.534 to 3.029 ns
-     - 1.147 to 1.311 ns
+     - 2.362 to 2.777 ns
+     - 1.065 to 1.199 ns
    * - scan_out (shift model)
      - 8.0 ns output, minimum 0
-     - 2.655 to 3.790 ns
-     - 1.201 to 1.565 ns
+     - 2.569 to 3.476 ns
+     - 1.150 to 1.441 ns
 
 The shift budgets of 8.0 ns (a fifth of the shift period) are those of the
 shift SDC that sign-off timed. The interface description gives 10 ns.
@@ -301,11 +312,13 @@ Notes for the chip's analysis:
   the clock tree path out of the model's clock-to-output and check values.
 - The model has one clock-to-output arc for each output, which serves early
   analysis with the late value. The block's own early clock-to-output
-  matches it on the trigger word, but is up to 17 ps earlier on
+  matches it on the trigger word to 0.1 ps, but is up to 16 ps earlier on
   ``scan_out`` at the slow corner (3 ps at the fast corner).
-- The functional models have no arcs on ``scan_en``, ``test_mode``,
-  ``scan_in`` and ``scan_out``, which case analysis holds or gates in that
-  mode. ``rst_n`` has a recovery arc only.
+- The functional models have no arcs on ``scan_en``, ``test_mode`` and
+  ``scan_out``, which case analysis holds or gates in that mode. They do
+  carry setup and hold checks at ``scan_in``, although no functional path
+  starts there, and the chip can set these false in functional mode.
+  ``rst_n`` has one setup arc and no hold arc.
 - The models list ``VDD`` and ``VSS`` as plain input pins without arcs,
   because write_timing_model writes no supply pins. They are to be left
   unconnected in the chip's timing netlist.
@@ -326,7 +339,8 @@ Scan
 
 Every flip-flop but the two reset synchronizer stages is a scan flip-flop in
 one of eight chains, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge.
-The chain list of this database has 513 or 514 flip-flops a chain. Shift runs
+The chain list of the signed-off database has 4,109 flip-flops, 514 in each
+of chains 0 to 4 and 513 in each of chains 5 to 7. Shift runs
 at 25 MHz (40 ns) on ``clk`` with ``scan_en`` = 1 and ``test_mode`` = 1, which
 also opens the template clock gates. In functional mode both must be 0, and
 ``scan_out`` then stays low. There are no lockup latches, because there is
@@ -371,17 +385,16 @@ mismatch. It runs these steps and reports each:
 
 The limit of that comparison is 5 ps, because both sides time the same
 paths in the same conditions and only the interpolation of the model's load
-table and its five-digit values can separate them. In the hand-off run the
-largest difference was 1.1 ps at the slow, 1.0 ps at the typical and 0.9 ps
-at the fast corner, each on the trigger word's clock-to-output, and the same
-for the shift models. Setup, hold and clock insertion agreed to 0.1 ps.
+table and its five-digit values can separate them. In make check-handoff on
+those views the largest difference was 1.0 ps at the slow, 0.9 ps at the
+typical and 1.0 ps at the fast corner, each on the trigger word's
+clock-to-output (``trig_data[7]``), and 1.0 ps for both shift models. Setup,
+hold and clock insertion agreed to 0.1 ps.
 
-Before this run the models were written from an SDC that kept
-``set_load``. write_timing_model then counted the 10 fF into the
-clock-to-output and its load table added it again, and the slow model's
-trigger word came out 49 ps late against the block (3.0785 against
-3.0292 ns at ``trig_data[16]``). The models are now written without
-``set_load`` and without ``set_driving_cell``.
+The models are written without ``set_load`` and without
+``set_driving_cell``. With ``set_load`` kept, write_timing_model counts the
+10 fF into the clock-to-output and the model's load table adds it again, so
+the trigger word comes out late against the block.
 
 ``make check-handoff-faults`` plants faults in copies of the views under
 ``$(BUILD)/faults/handoff`` and expects each check to fail on its fault: a
@@ -400,5 +413,7 @@ Not covered
   we have.
 - IR drop, DRC and LVS figures are sign-off's, not repeated for the
   hand-off.
-- The block is not reproducible from the current scripts. The views come
-  from the database that sign-off passed.
+- The base's ECO rounds and sign-off ran in a copy of the build folder of
+  the clean run of commit 16cc646, not in an empty folder of their own
+  commit. A clean run of a18d11d matched it stage by stage through the final
+  stage and was stopped before the rounds.

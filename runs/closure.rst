@@ -17,47 +17,79 @@ both corners (hold). The reduced outline never reached a routed database
    * - class
      - third database, final stage
      - third database after three rounds, sign-off
-     - rebuild at 16cc646, final stage
+     - rebuild, final stage
+     - rebuild after two rounds, final stage
+     - rebuild after two rounds, sign-off
    * - setup, slow corner
      - -0.113 ns, 11 endpoints
      - +0.038 ns
      - -0.946 ns, TNS -5.134 ns
+     - +0.048 ns
+     - +0.048 ns
    * - hold, fast and slow
      - -0.081 ns fast, -0.094 ns slow
      - +0.030 ns fast, +0.114 ns slow
      - -0.091 ns fast, -0.166 ns slow
+     - +0.008 ns fast, +0.104 ns slow
+     - +0.008 ns (fast)
    * - slew and capacitance
      - 1 and 6 (sign-off)
      - 0 and 0
-     - 23 and 7 (final stage)
+     - 23 and 7
+     - 0 and 0
+     - electrical passes
    * - fanout
      - not read
      - 0 (sign-off electrical)
-     - 10 (final stage)
+     - 10
+     - 10 (flow's count)
+     - electrical passes
    * - clock-pin slew, typical corner
      - 3 pins over 150 ps (232 ps)
      - 147.5 ps worst
      - not read
+     - not read
+     - 99.1 ps worst
    * - port buffers, port-register skew
      - scan_out unbuffered; skew 0.125 ns
      - pass; 0.117 ns
      - not read
+     - not read
+     - pass; 0.087 ns
    * - antennas, router violations
      - 0 and 0
      - 0 and 0
      - 0 and 0
+     - 0 and 0
+     - antenna and routing pass
    * - DRC, LVS
      - pass (DRC without density)
      - pass (DRC without density)
      - not run
+     - not run
+     - pass (DRC without density, 2,966 s)
    * - static IR drop, VDD and VSS
      - 0.052% and 0.076%
      - 0.053% and 0.077%
      - not run
+     - not run
+     - 0.044% and 0.067% at 64.0 mW
    * - cell area, utilization
      - 878,242 um2
      - 879,720 um2, 60.6%
      - 796,625 um2, 54.9%
+     - 798,343 um2
+     - 799,524 um2, 55.1%
+
+The rebuild ran ``make signoff`` from a clean checkout of commit 16cc646 with
+an empty build folder and 7 threads, up to its first ECO round. Its ECO
+rounds and sign-off then ran as ``make signoff`` at commit a18d11d, in a copy
+of that build folder, because only the round script had changed and every
+earlier stage's inputs were equal (make redid the rounds and sign-off only).
+A second clean checkout of a18d11d with an empty folder reproduced the first
+run's figures stage by stage through the final stage (setup -0.946 ns, TNS
+-5.134 ns, 796,625 um2) and was then stopped, so that the rounds and
+sign-off ran once.
 
 Setup
 -----
@@ -71,7 +103,12 @@ only, so the round's sizing-only repair could not touch it, and the
 timing-driven placement's kept buffers, which used to split such wires, are
 gone. The round now puts a buffer beside a single-size gate that takes over
 a nanosecond into a wire longer than 100 um on a failing path (commit
-a18d11d).
+a18d11d). The first round buffered five ``a221oi_1`` gates and resized or
+buffered 27 drivers over their slew or capacitance limits, and the final stage read -0.720 ns, 0.30 ns worse than the round's
+own estimate (-0.417 ns), because the estimate still timed each buffered
+wire on its gate. The second round resized cells only, estimated +0.053 ns,
+rerouted 40 nets, and the final stage read +0.048 ns, so the rounds stopped
+clean.
 
 Hold
 ----
@@ -100,3 +137,24 @@ Antennas, DRC, LVS and IR
 
 These passed on every routed database. DRC runs without density checks and
 with the SRAMs as black boxes, and the GDS has no metal fill.
+
+Sign-off
+--------
+
+``make signoff`` at commit a18d11d ran ``signoff run`` with ``--record``
+and then the project's own checks::
+
+    SIGNOFF PASS codling_bhd-base: 29 passed; not applicable: frozen,
+    rebuilt, levels, faults, record
+    setup_slack_ns=0.047624 hold_slack_ns=0.007908 power_mw=64.006
+
+The worst clock pin has 99.1 ps of slew, against 147.5 ps on the third
+database. The recorded figures are in runs/signoff.csv. The own checks then passed:
+scan shift through all eight chains, the four-state reset simulation,
+port-register clocks in both modes at both corners, TopMetal2, and the
+floorplan check on the final database at 55.1% (799,524 um2 of cells). The
+whole ``make signoff`` took 82 minutes from synthesis to the final stage at
+commit 16cc646 and 150 minutes for the rounds, sign-off and own checks at
+a18d11d, with 7 threads. DRC
+ran without density checks and with the SRAMs as black boxes, and the GDS has
+no metal fill.

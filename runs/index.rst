@@ -314,3 +314,11 @@ corner (hold).
      - 0 at global route
      - 0 router, 0 antenna
      - 796,625 um2, 54.9%
+   * - base, ECO rounds and sign-off by make signoff at commit a18d11d on the rebuild's stages (closure)
+     - GDS, sign-off (recorded), SIGNOFF PASS
+     - +0.048 (sign-off)
+     - 0
+     - +0.008 (sign-off, fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 799,524 um2 (sign-off), 55.0%

@@ -7,55 +7,49 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: base outline signed off on a database that this commit does not
-rebuild; reduced outline not routed.** The base outline's third routed
-database, taken through three ECO rounds (runs/eco_rounds.rst), ends
-`SIGNOFF PASS` (recorded in runs/signoff.csv), but its stages ran at older
-commits and its cells fill 60.6% of the core, over the floorplan check's 60%.
-Placement now keeps no timing-driven buffering, which took 101,552 um2 of
-that database's 879,720 um2 (runs/reduced_outline.rst, Diagnosis), and a
-rebuild of the base by `make signoff` from a clean checkout of commit 16cc646
-has not finished. The reduced outline missed global route in eight attempts:
-logic in the channels' pin strips, joined across the array by read gates
-that synthesis merged across channels, makes nets that cross the SRAMs where
-no vertical track exists (runs/reduced_outline.rst).
+**Status: base outline signed off from committed files by `make signoff`: `SIGNOFF PASS` in 29 checks, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. The reduced outline is not
+routed and not signed off.** The reduced outline missed global route or
+legalization in eight attempts. Logic placed down the channels' pin strips,
+joined across the array by read gates that flat synthesis merged across
+channels, makes nets that cross the SRAMs where no vertical track exists
+(run record Reduced outline). Release 1.0 is not made, because it needs both
+outlines signed off.
 
-![Routed layout, base outline, third routed database after three ECO rounds](runs/routed_layout.png)
+![Routed layout, base outline, rebuilt by make signoff: SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
 ## Targets
 
-Figures come from the runs named in the last column (records in runs/). The
-routed figures are from the third routed database after three ECO rounds. It
-was placed by commit 7d22719 and taken through clock tree, routing and final
-stage by commit ce3fc38. The first two rounds ran with the round script of
-commit bbc3969 less its capacitance margin, from sign-off's extraction of the
-third database, and the third with the script of commit a5250ee. `make` at
-this commit would rebuild the stages before the rounds with later scripts
-(scan-out port buffers in the scan stitch, far-register leaf buffers in the
-clock-tree stage, a full route after the global-route repair) and run the
-rounds with one script, so it would not give the same database. The RTL is
-frozen at the content of commit c2e29ef.
+Base figures come from `make signoff` as run here. Its stages up to the
+final one ran from a clean checkout of commit 16cc646 with an empty build
+folder. Its ECO rounds, sign-off and own checks ran as `make signoff` at
+commit a18d11d in a copy of that build folder, because only the round script
+had changed and make redid nothing else. A clean checkout of a18d11d with an
+empty folder reproduced every stage's figures through the final stage and was
+then stopped (run record Closure by class). The RTL is frozen at the content
+of commit c2e29ef. Records are in runs/, under the titles named in the last
+column.
 
-| target | required | measured | run |
-| --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.038 ns (third database before the rounds -0.113 ns) | runs/eco_rounds.rst |
-| hold, fast and slow corners | >= 0 | sign-off +0.030 ns (fast) and +0.114 ns (slow), at SRAM data inputs | runs/eco_rounds.rst |
-| uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
-| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | in the SDC; sign-off sdc, constrained and exceptions pass; port skew 0.117 ns | runs/eco_rounds.rst |
-| latency | <= 8 cycles | 8 (bench_latency_cycles) | runs/eco_rounds.rst |
-| throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | runs/eco_rounds.rst |
-| modes | func and shift | both timed at sign-off | runs/eco_rounds.rst |
-| full scan, clock gating | every flop, 8 chains | 4,111 scan flops in 8 chains (reset synchronizer outside); scan shift passes on the routed netlist; scan_out gated by test_mode and buffered; 24 template clock gates | runs/eco_rounds.rst |
-| outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, bounding box 2.878 mm2; 44.0% of the scan netlist | runs/outline.rst |
-| pin edges | per the requirements | held by scripts/check_floorplan.tcl | check-floorplan |
-| layers | signals Metal1..Metal5, grid Metal5 and TopMetal1, no TopMetal2 | signals Metal2..Metal5; grid Metal1 rails and TopMetal1 straps; no TopMetal2 shape | runs/eco_rounds.rst, runs/wire_parasitics.rst |
-| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 147.5 ps; sign-off clocks passes in both modes | runs/eco_rounds.rst |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes; every switching port buffered | runs/eco_rounds.rst |
-| routing, DRC, LVS | clean | 0 router and 0 antenna violations; routing, DRC and LVS pass (DRC without density, SRAMs as black boxes) | runs/eco_rounds.rst |
-| static IR drop | 3% a rail | VDD 0.053%, VSS 0.077% at 66.2 mW | runs/eco_rounds.rst |
-| cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 in the limits | planned size 46,901 cells after scan replacement at 24 templates, the count nearest the estimate; 68,732 routed | runs/trial_synthesis.rst, runs/eco_rounds.rst |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 98.9% branches; 30 of 30 and 20 of 20 | runs/eco_rounds.rst |
-| reduced outline | signs off with the same targets | not routed: eight attempts missed global route or legalization; the overflow lies over the SRAMs and down the channels, none in the logic band | runs/reduced_outline.rst |
+| target | required | base | reduced | run |
+| --- | --- | --- | --- | --- |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.048 ns | not routed | Closure by class |
+| hold, fast and slow corners | >= 0 | sign-off +0.008 ns (fast) | not routed | Closure by class |
+| uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | same SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
+| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port skew 0.087 ns | not routed | Closure by class |
+| latency | <= 8 cycles | 8 (bench_latency_cycles) | same RTL | Closure by class |
+| throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | same RTL | Closure by class |
+| modes | func and shift | both timed at sign-off | not routed | Closure by class |
+| full scan, clock gating | every flop, 8 chains | 4,111 scan flops in 8 chains; scan shift passes on the routed netlist; 24 template clock gates | not routed | Closure by class |
+| outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, 2.878 mm2; 44.0% of the scan netlist | strip of 64.26 um removed, 2.754 mm2, 48.0% | Outline, Reduced outline |
+| die area goal | at most 2,878,388 um2 | 2.8784 mm2 by sign-off's count (goals pass) | 2,754,083 um2 | Closure by class |
+| pin edges | per the requirements | floorplan check passes on the final database | compare-pins passed on placed databases | Reduced outline |
+| layers | signals Metal1..Metal5, no TopMetal2 | signals Metal2..Metal5; TopMetal1 straps; no TopMetal2 shape | not routed | Closure by class |
+| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 99.1 ps; sign-off clocks passes in both modes | not routed | Closure by class |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes | not routed | Closure by class |
+| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC and LVS pass (DRC without density, SRAMs as black boxes) | not routed | Closure by class |
+| static IR drop | 3% a rail | VDD 0.044%, VSS 0.067% at 64.0 mW | not routed | Closure by class |
+| cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 | planned 46,901 after scan replacement at 24 templates; 57,978 routed without fill and diodes | not routed | Trial synthesis and the template count, Closure by class |
+| cell area, utilization | within 16 points of the start | 799,524 um2 at sign-off, 55.1%; floorplan check passes | 710,329 um2 placed | Closure by class, Reduced outline |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | sign-off coverage and mutants pass | same bench | Closure by class |
 
 ## Test command
 
@@ -68,8 +62,8 @@ lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it took 17 minutes and gave `4 passed,
-0 failed` (commit 805ff16). Outside this workspace the lock check has no
+fresh clone with an empty HOME it took 18 minutes and gave `4 passed,
+0 failed` (commit 8a416d7). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -114,24 +108,24 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- The signed-off database is not reproducible from this commit. Its stages
-  before the ECO rounds ran at commits 7d22719 and ce3fc38, and its rounds
-  with three versions of the round script. The rebuild by `make signoff` at
-  commit 16cc646 has not finished, and its figures are not in this README.
-- The ECO rounds do not converge by themselves. Each resized cell sends its
-  nets through the global router again, and the worst path moved by up to
-  0.43 ns against the repair's own estimate (runs/eco_rounds.rst).
-- The floorplan check on the signed-off database fails on utilization: 60.6%
-  against the project's band of 40% to 60% (runs/eco_rounds.rst).
-- At sign-off DRC does not check density, and the GDS has no metal fill.
-- The reduced outline has no routed database after eight attempts
-  (runs/reduced_outline.rst). A fix needs each bank's read gates kept apart
-  in the netlist, placed at their pins, and a fence that keeps other logic out
-  of the pin strips. Not signed off, no hand-off views, no pin comparison of
-  routed databases.
+- The reduced outline has no routed database after eight attempts (run
+  record Reduced outline). A fix needs each bank's read gates kept apart in
+  the netlist, placed at their pins, and a fence that keeps other logic out
+  of the pin strips. So it has no sign-off, no hand-off views and no pin
+  comparison of routed databases.
 - Findings F1 to F5 and F9 of the floorplan review are open (design review,
   Floorplan rework).
+- The base's ECO rounds and sign-off ran in a copy of the build folder of the
+  clean run of commit 16cc646, not in an empty folder of their own commit. A
+  clean run of a18d11d matched it stage by stage through the final stage and
+  was stopped.
+- The first ECO round read 0.30 ns worse at its final stage than its own
+  estimate, because the estimate still timed each buffered wire on its gate.
+  The second round's estimate and extraction agreed within 5 ps.
+- At sign-off DRC does not check density, and the GDS has no metal fill.
+- Release 1.0 is not made: it needs both outlines signed off, `signoff run
+  --release` for each, and `make signoff` at the release commit.
 - Hand-off views of the base are written by `make handoff` and read back by
-  `make check-handoff` (11 passed on the signed-off views). They are built,
-  not committed, and no chip-level run has read them. The reduced outline's
-  abstract gets its own ORIGIN and SIZE, which no reduced view has tried yet.
+  `make check-handoff` (11 passed on the signed-off views, the largest
+  difference between the models and the block 1.0 ps). They are built, not
+  committed, and no chip-level run has read them.
