@@ -9,13 +9,13 @@ description (Codling-BHD interface), the floorplan and its derivation in the
 specification (Codling-BHD specification, Floorplan).
 
 All figures below come from the base outline's signed-off database, unless a
-line says otherwise. Sign-off figures are those of make signoff of the base
+line says otherwise. Sign-off figures are those of ``make signoff`` of the base
 at commit a18d11d, which gave ``SIGNOFF PASS`` with 29 checks. Its stages
 through the final one were built from a clean checkout of commit 16cc646, and
-make redid only the ECO rounds and sign-off at a18d11d (run records, Closure
+``make`` redid only the ECO rounds and sign-off at a18d11d (run records, Closure
 by class). ``make handoff`` then wrote the views from that run's final
-database in its own build folder. Hand-off figures are those of make
-check-handoff on those views, which passed all 11 of its steps.
+database in its own build folder. Hand-off figures are those of ``make
+check-handoff`` on those views, which passed all 11 of its steps.
 
 The reduced outline has no routed database yet, so none of its views is
 built. Its outline and pin rules are given here for planning only.
@@ -167,11 +167,11 @@ straps of one net repeat every 34.2 um, with VDD and VSS alternating
 17.1 um apart (57 VDD and 56 VSS straps). West of the notch they run the full
 height, from y = 0 to 1488.00 um, and under the notch to y = 991.18 um. The
 abstract gives them as 156 VDD and 154 VSS pin shapes, counting the short
-pieces at the die edges. The chip connects its grid to them from TopMetal2. Inside, the straps reach the
-Metal1 rails through full via stacks, and the SRAMs' Metal4 stripes through
-the straps that cross them.
+pieces at the die edges. The chip connects its grid to them from TopMetal2.
+Inside, the straps reach the Metal1 rails through full via stacks, and the
+SRAMs' Metal4 stripes through the straps that cross them.
 
-In make signoff of the base at commit a18d11d the static IR drop was 0.044%
+In ``make signoff`` of the base at commit a18d11d the static IR drop was 0.044%
 on VDD (0.527 mV) and 0.067% on VSS (0.804 mV) at 64.0 mW, the power of the
 testbench workload at the typical corner (run records, Closure by class,
 Sign-off). The requirement allows 3% a rail for the drops of all levels
@@ -202,8 +202,8 @@ arcs, and the check and clock-to-output values count from the edge at the
 pin. The chip should balance its tree to the mean insertion.
 
 Clock insertion from the ``clk`` pin to every register and SRAM clock pin
-(4,119 pins), with the extracted parasitics and without OCV derate (make
-check-handoff on those views):
+(4,119 pins), with the extracted parasitics and without OCV derate (``make
+check-handoff`` on those views):
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ The last column is the clock latency at the registers that capture the input
 ports, so its spread is the skew between port registers. That spread is
 0.130 ns at the slow corner, 0.103 ns at typical and 0.087 ns at fast.
 
-In make signoff of the base at commit a18d11d the port skew was 0.087 ns at
+In ``make signoff`` of the base at commit a18d11d the port skew was 0.087 ns at
 the slow corner, 0.055 ns at typical and 0.053 ns at fast, over 243 port
 registers. Sign-off takes it as the largest distance between a port
 register's clock arrival and the mean arrival over the whole tree. That is a
@@ -279,8 +279,8 @@ block needs at its pins, counted from the edge at ``clk``.
      - -0.446 ns
      - 0.663 ns
 
-The setup and hold columns are the worst over the group's pins, as make
-check-handoff on those views read them from the models. The hold
+The setup and hold columns are the worst over the group's pins, as ``make
+check-handoff`` on those views read them from the models. The hold
 values are large because they include the clock insertion: data from a chip
 register clocked at the same insertion as the block's registers meets them
 with its own clock-to-output.
@@ -385,7 +385,7 @@ mismatch. It runs these steps and reports each:
 
 The limit of that comparison is 5 ps, because both sides time the same
 paths in the same conditions and only the interpolation of the model's load
-table and its five-digit values can separate them. In make check-handoff on
+table and its five-digit values can separate them. In ``make check-handoff`` on
 those views the largest difference was 1.0 ps at the slow, 0.9 ps at the
 typical and 1.0 ps at the fast corner, each on the trigger word's
 clock-to-output (``trig_data[7]``), and 1.0 ps for both shift models. Setup,
