@@ -82,7 +82,7 @@ integrator would (LEF and Liberty under a small top level, GDS pins against
 the LEF) and compares the models' port timing with the block's own at each
 corner; `make check-handoff-faults` and `make check-pin-faults` see those
 checks fail on planted faults. The chip team's notes are in
-doc/integration.rst. Stages redo when
+Codling-BHD integration notes (in doc/). Stages redo when
 the content of their sources changes.
 
 ## Tools
