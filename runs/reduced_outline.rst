@@ -509,4 +509,8 @@ where no vertical track exists. A fix needs the netlist to keep each bank's
 gates apart (a hierarchy for the bank module and the pair OR), the gates
 placed at their pins by script, and a fence that keeps other logic out of
 the strips. None of that is done, so the reduced outline has no routed
-database, no sign-off and no hand-off views.
+database, no sign-off and no hand-off views. A first try at the netlist part
+stopped in synthesis: the SystemVerilog reader gives each bank instance a
+module of its own (``bhd_sram_512x64$codling_bhd.u_occupancy.g_bank[0].u_bank``),
+and the flow's list of modules to keep lost the ``$`` part of those names
+between make and the shell (``No such module``).
