@@ -158,3 +158,10 @@ commit 16cc646 and 150 minutes for the rounds, sign-off and own checks at
 a18d11d, with 7 threads. DRC
 ran without density checks and with the SRAMs as black boxes, and the GDS has
 no metal fill.
+
+``signoff run --release`` on the same views, at the same commit, compared the
+recorded figures as well::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS codling_bhd-base: 30 passed; not applicable: frozen,
+    rebuilt, levels, faults

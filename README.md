@@ -123,8 +123,10 @@ the IHP SG13G2 kit.
   estimate, because the estimate still timed each buffered wire on its gate.
   The second round's estimate and extraction agreed within 5 ps.
 - At sign-off DRC does not check density, and the GDS has no metal fill.
-- Release 1.0 is not made: it needs both outlines signed off, `signoff run
-  --release` for each, and `make signoff` at the release commit.
+- Release 1.0 is not made: it needs both outlines signed off and `make
+  signoff` at the release commit. `signoff run --release` on the base's
+  signed-off views (commit a18d11d) ends `SIGNOFF PASS codling_bhd-base: 30
+  passed`, with the recorded figures compared (record 19 of 19).
 - Hand-off views of the base are written by `make handoff` and read back by
   `make check-handoff` (11 passed on the signed-off views, the largest
   difference between the models and the block 1.0 ps). They are built, not
