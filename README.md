@@ -38,7 +38,7 @@ column.
 | latency | <= 8 cycles | 8 (bench_latency_cycles) | same RTL | Closure by class |
 | throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | same RTL | Closure by class |
 | modes | func and shift | both timed at sign-off | not routed | Closure by class |
-| full scan, clock gating | every flop, 8 chains | 4,111 scan flops in 8 chains; scan shift passes on the routed netlist; 24 template clock gates | not routed | Closure by class |
+| full scan, clock gating | every flop, 8 chains | 4,111 scan flip-flops, 4,109 of them in 8 chains (the two reset synchronizer stages stay out); scan shift passes on the routed netlist; 24 template clock gates | not routed | Closure by class |
 | outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, 2.878 mm2; 44.0% of the scan netlist | strip of 64.26 um removed, 2.754 mm2, 48.0% | Outline, Reduced outline |
 | die area goal | at most 2,878,388 um2 | 2.8784 mm2 by sign-off's count (goals pass) | 2,754,083 um2 | Closure by class |
 | pin edges | per the requirements | floorplan check passes on the final database | compare-pins passed on placed databases | Reduced outline |
