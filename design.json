@@ -5,6 +5,7 @@
     "rtl/bhd_reset_sync.sv",
     "rtl/bhd_sram_512x64.sv",
     "rtl/bhd_sram_256x64.sv",
+    "rtl/bhd_read_gate.sv",
     "rtl/bhd_timebase.sv",
     "rtl/bhd_station_in.sv",
     "rtl/bhd_pair_unit.sv",

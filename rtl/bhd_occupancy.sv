@@ -104,12 +104,20 @@ module bhd_occupancy (
         );
     end
 
-    // The two banks of a pair are ORed in their channel, then the four channel results here.
+    // The two banks of a pair are gated and ORed in their channel, then the four channel results here.
     for (genvar p = 0; p < PAIRS; p++) begin : g_pair_read
         if (2 * p + 1 < BANKS) begin : g_two
-            assign pair_read[p] = bank_data[2 * p] | bank_data[2 * p + 1];
+            bhd_read_gate #(.WAYS(2)) u_read_gate (
+                .bank_data (bank_data[2 * p +: 2]),
+                .gate_open (gate_open[2 * p +: 2]),
+                .read_data (pair_read[p])
+            );
         end else begin : g_one
-            assign pair_read[p] = bank_data[2 * p];
+            bhd_read_gate #(.WAYS(1)) u_read_gate (
+                .bank_data (bank_data[2 * p]),
+                .gate_open (gate_open[2 * p]),
+                .read_data (pair_read[p])
+            );
         end
     end
 

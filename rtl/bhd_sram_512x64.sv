@@ -1,4 +1,5 @@
-// One 512-word occupancy bank with its read-data gate.
+// One 512-word occupancy bank and its read-gate control. The gate itself stands in the channel's read gate
+// (bhd_read_gate), which ORs the gated words of the two banks across the channel.
 module bhd_sram_512x64 (
     input  logic        clk,
     input  logic        rst_n,
@@ -6,11 +7,10 @@ module bhd_sram_512x64 (
     input  logic        write,
     input  logic [8:0]  address,
     input  logic [63:0] write_data,
-    output logic [63:0] read_data,
+    output logic [63:0] read_data,      // the macro's word, not gated
     output logic        gate_open
 );
 
-    logic [63:0] macro_data;
     logic        read_issued;
 
     // READ GATE
@@ -27,8 +27,6 @@ module bhd_sram_512x64 (
         end
     end
 
-    assign read_data = macro_data & {64{gate_open}};
-
     // MACRO
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -38,7 +36,7 @@ module bhd_sram_512x64 (
         .A_ADDR      (address),
         .A_DIN       (write_data),
         .A_DLY       (1'b1),
-        .A_DOUT      (macro_data),
+        .A_DOUT      (read_data),
         .A_BM        ({64{1'b1}}),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
