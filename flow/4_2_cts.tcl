@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/open_design.tcl
 source $flow_dir/backend_report.tcl
+source $flow_dir/legalize.tcl
 source $flow_dir/clock_leaves.tcl
 open_stage 4_1_scan
 set_dont_use $::env(DONT_USE_CELLS)
@@ -82,7 +83,7 @@ foreach sram $srams {
     incr branch
 }
 global_connect
-detailed_placement
+legalize
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists only now.
@@ -111,7 +112,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 50 -ma
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 
 # LEGALIZATION
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

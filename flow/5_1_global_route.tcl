@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/open_design.tcl
 source $flow_dir/backend_report.tcl
+source $flow_dir/legalize.tcl
 set ::clock_tree_built 1
 open_stage 4_2_cts
 set_propagated_clock [all_clocks]
@@ -68,7 +69,7 @@ if {$overflow > 0} {
 # reduced outline's repair inserted 247 buffers, legalization then moved cells by 62,438 um in all, and the
 # incremental route of every moved net ran 68 minutes without output. The whole design is routed again instead.
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+legalize
 utl::teeStringBegin
 global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
@@ -84,7 +85,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 50 -max_passes 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
 
 # ANTENNAS

@@ -1,6 +1,6 @@
 # BACK END
 BACKEND_LOGS ?= build/backend/logs
-BACKEND_INPUTS := $(FLOW_INPUTS) flow/backend_report.tcl
+BACKEND_INPUTS := $(FLOW_INPUTS) flow/backend_report.tcl flow/legalize.tcl
 
 # Each stage writes its own ORFS log name, so that back-end runs never overwrite the front end's run.log.
 BACKEND_STAGE = mkdir -p $(BACKEND_LOGS) && \
