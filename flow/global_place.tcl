@@ -36,6 +36,89 @@ for {set pair 0} {$pair < 4} {incr pair} {
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
 
+# READ CAPTURE
+# The occupancy read's capture registers and the cells that drive their data inputs gather the read words of the
+# four channels. Left to the placer, they stood at the centroid of their inputs: 42 of the 64 registers and 44 of
+# their data drivers down the pin strips, so that 413 nets of the other channels' read gates crossed the array
+# (run record Reduced outline). They are placed in the logic band above the middle of the array, between the
+# mouths of channels 1 and 2, and held during global placement, so that each channel's read word runs up its
+# own channel. Each register's data cone is followed back through single-load nets to the read gates, other
+# registers and the capture enable.
+proc capture_cone {inst depth} {
+    set cone {}
+    if {$depth == 0} {
+        return $cone
+    }
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set net [$term getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 2} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp)} [$master getName]] ||
+            [string match {*u_read_gate/*} [$source getName]]} {
+            continue
+        }
+        lappend cone $source
+        lappend cone {*}[capture_cone $source [expr {$depth - 1}]]
+    }
+    return $cone
+}
+set core [$block getCoreArea]
+set row_step [expr {round($row_height * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+set channel_1 [expr {([[[lindex $banks 2] getBBox] xMax] + [[[lindex $banks 3] getBBox] xMin]) / 2}]
+set channel_2 [expr {([[[lindex $banks 4] getBBox] xMax] + [[[lindex $banks 5] getBBox] xMin]) / 2}]
+set slice_row_width [expr {round(100.0 * $dbu)}]
+set capture_left [expr {($channel_1 + $channel_2) / 2 - $slice_row_width / 2}]
+set capture_left [expr {[$core xMin] + (($capture_left - [$core xMin]) / $site_step) * $site_step}]
+set array_top [expr {[[[lindex $banks 0] getBBox] yMax] + round($macro_halo * $dbu)}]
+set capture_row [expr {($array_top - [$core yMin] + $row_step - 1) / $row_step + 1}]
+set capture_registers [lsort -dictionary -command compare_inst_names \
+    [lmap inst [$block getInsts] {expr {[string match {u_occupancy.read_capture*} [$inst getName]] ? $inst : [continue]}}]]
+set held_for_placement {}
+set x $capture_left
+foreach register $capture_registers {
+    set slice [concat [list $register] [lsort -unique [capture_cone $register 3]]]
+    set width 0
+    foreach inst $slice {
+        incr width [[$inst getMaster] getWidth]
+    }
+    if {$x + $width > $capture_left + $slice_row_width} {
+        set x $capture_left
+        incr capture_row
+    }
+    set y [expr {[$core yMin] + $capture_row * $row_step}]
+    set orient NONE
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+            set orient [$row getOrient]
+        }
+    }
+    if {$orient eq "NONE"} {
+        error "no row at y [expr {$y / double($dbu)}] um for the read capture"
+    }
+    foreach inst $slice {
+        $inst setLocationOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held_for_placement $inst
+        incr x [[$inst getMaster] getWidth]
+    }
+}
+puts [format "read capture: %d registers and %d cells placed in %d rows at x %.2f um" [llength $capture_registers] \
+    [expr {[llength $held_for_placement] - [llength $capture_registers]}] \
+    [expr {$capture_row - ($array_top - [$core yMin] + $row_step - 1) / $row_step}] [expr {$capture_left / double($dbu)}]]
+
 # GLOBAL PLACEMENT
 # The target density stays 10 points above the utilization of the rows left open, and at least 60%, so that the
 # matcher keeps room for its broadcast wiring.
@@ -71,6 +154,9 @@ puts "nets held out of timing-driven buffering: [llength $held_nets]"
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 foreach net $held_nets {
     $net setDoNotTouch 0
+}
+foreach inst $held_for_placement {
+    $inst setPlacementStatus PLACED
 }
 
 # ELECTRICAL AND TIMING REPAIR
