@@ -36,88 +36,93 @@ for {set pair 0} {$pair < 4} {incr pair} {
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
 
-# READ CAPTURE
-# The occupancy read's capture registers and the cells that drive their data inputs gather the read words of the
-# four channels. Left to the placer, they stood at the centroid of their inputs: 42 of the 64 registers and 44 of
-# their data drivers down the pin strips, so that 413 nets of the other channels' read gates crossed the array
-# (run record Reduced outline). They are placed in the logic band above the middle of the array, between the
-# mouths of channels 1 and 2, and held during global placement, so that each channel's read word runs up its
-# own channel. Each register's data cone is followed back through single-load nets to the read gates, other
-# registers and the capture enable.
-proc capture_cone {inst depth} {
-    set cone {}
-    if {$depth == 0} {
-        return $cone
-    }
-    foreach term [$inst getITerms] {
-        if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
-            continue
-        }
-        set net [$term getNet]
-        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 2} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp)} [$master getName]] ||
-            [string match {*u_read_gate/*} [$source getName]]} {
-            continue
-        }
-        lappend cone $source
-        lappend cone {*}[capture_cone $source [expr {$depth - 1}]]
-    }
-    return $cone
-}
+# CHANNEL DATA
+# Nets between channels cross the array over the SRAMs, where no vertical track exists. At placement 802 nets had
+# pins below the mouths of two channels (run record Reduced outline). 413 of them came from the read gates: the
+# capture registers and their data cones, which gather the four channels' read words, stood at the centroid of
+# the read gates, 42 of the 64 registers down the pin strips, and repair buffered each read word along a diagonal
+# over the SRAMs into the strips of the channels on the way. 79 came from the write-data registers, which drive
+# the data inputs of both banks of a pair and stood in another channel's strips (50 of bank 6's 64 in channel 2,
+# 400 um from their pins). Each channel's read word therefore gets a buffer at the top of its own mouth, and each
+# write-data register goes to the height of its data pins on the inner edge of its own channel's strips. Both are
+# held during global placement and legalized with the rest.
 set core [$block getCoreArea]
 set row_step [expr {round($row_height * $dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
-set channel_1 [expr {([[[lindex $banks 2] getBBox] xMax] + [[[lindex $banks 3] getBBox] xMin]) / 2}]
-set channel_2 [expr {([[[lindex $banks 4] getBBox] xMax] + [[[lindex $banks 5] getBBox] xMin]) / 2}]
-set slice_row_width [expr {round(100.0 * $dbu)}]
-set capture_left [expr {($channel_1 + $channel_2) / 2 - $slice_row_width / 2}]
-set capture_left [expr {[$core xMin] + (($capture_left - [$core xMin]) / $site_step) * $site_step}]
 set array_top [expr {[[[lindex $banks 0] getBBox] yMax] + round($macro_halo * $dbu)}]
-set capture_row [expr {($array_top - [$core yMin] + $row_step - 1) / $row_step + 1}]
-set capture_registers [lsort -dictionary -command compare_inst_names \
-    [lmap inst [$block getInsts] {expr {[string match {u_occupancy.read_capture*} [$inst getName]] ? $inst : [continue]}}]]
 set held_for_placement {}
-set x $capture_left
-foreach register $capture_registers {
-    set slice [concat [list $register] [lsort -unique [capture_cone $register 3]]]
-    set width 0
-    foreach inst $slice {
-        incr width [[$inst getMaster] getWidth]
+set channel_boxes {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set left [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set right [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
+    lappend channel_boxes [list [$left xMax] [$right xMin]]
+}
+set strip_inner [expr {round(($macro_halo + $pin_strip) * $dbu)}]
+set write_registers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_occupancy\.pair_data\\\[(\d+)\\\]} [$inst getName] -> bit]} {
+        continue
     }
-    if {$x + $width > $capture_left + $slice_row_width} {
-        set x $capture_left
-        incr capture_row
-    }
-    set y [expr {[$core yMin] + $capture_row * $row_step}]
-    set orient NONE
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
-            set orient [$row getOrient]
+    set pair [expr {$bit / 64}]
+    lassign [lindex $channel_boxes $pair] channel_left channel_right
+    set q [$inst findITerm Q]
+    set pin_y {}
+    foreach load [[$q getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set box [$load getBBox]
+            lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
     }
-    if {$orient eq "NONE"} {
-        error "no row at y [expr {$y / double($dbu)}] um for the read capture"
+    if {![llength $pin_y]} {
+        error "write-data register [$inst getName] drives no SRAM pin"
     }
-    foreach inst $slice {
-        $inst setLocationOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        lappend held_for_placement $inst
-        incr x [[$inst getMaster] getWidth]
+    set y [expr {[$core yMin] + (([lindex $pin_y 0] - [$core yMin]) / $row_step) * $row_step}]
+    set width [[$inst getMaster] getWidth]
+    # Bank 6 has its pins on the left side of the last channel only; the others alternate sides by bit.
+    if {$pair == 3 || $bit % 2 == 0} {
+        set x [expr {$channel_left + $strip_inner - $width}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+    } else {
+        set x [expr {$channel_right - $strip_inner}]
+        set x [expr {[$core xMin] + (($x - [$core xMin] + $site_step - 1) / $site_step) * $site_step}]
     }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held_for_placement $inst
+    incr write_registers
 }
-puts [format "read capture: %d registers and %d cells placed in %d rows at x %.2f um" [llength $capture_registers] \
-    [expr {[llength $held_for_placement] - [llength $capture_registers]}] \
-    [expr {$capture_row - ($array_top - [$core yMin] + $row_step - 1) / $row_step}] [expr {$capture_left / double($dbu)}]]
+set mouth_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set mouth_buffers 0
+foreach net [$block getNets] {
+    if {![regexp {^u_occupancy\.pair_read\\\[(\d+)\\\]$} [$net getName] -> bit]} {
+        continue
+    }
+    set pair [expr {$bit / 64}]
+    lassign [lindex $channel_boxes $pair] channel_left channel_right
+    set driver [$net getFirstOutput]
+    set loads [lmap term [$net getITerms] {expr {$term eq $driver ? [continue] : $term}}]
+    set buffer [odb::dbInst_create $block $mouth_buffer "channel_read_buffer_$bit"]
+    set out [odb::dbNet_create $block "channel_read_$bit"]
+    foreach load $loads {
+        $load disconnect
+        $load connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    # Eight columns of eight buffers each, in the top rows of the channel's mouth.
+    set index [expr {$bit % 64}]
+    set x [expr {($channel_left + $channel_right) / 2 + (($index % 8) - 4) * round(9.6 * $dbu)}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+    set y [expr {[$core yMin] + (($array_top - [$core yMin]) / $row_step - 2 - $index / 8) * $row_step}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend held_for_placement $buffer
+    incr mouth_buffers
+}
+puts "channel data: $write_registers write-data registers at their pins, $mouth_buffers read-word buffers at the mouths"
+if {$write_registers != 256 || $mouth_buffers != 256} {
+    error "expected 256 write-data registers and 256 read words"
+}
 
 # GLOBAL PLACEMENT
 # The target density stays 10 points above the utilization of the rows left open, and at least 60%, so that the
