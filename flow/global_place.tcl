@@ -164,6 +164,40 @@ foreach inst $held_for_placement {
     $inst setPlacementStatus PLACED
 }
 
+# READ GATES BACK TO THEIR CHANNELS
+# The placer spills cells of a full pin strip over the SRAM beside it, and its density force then pushes them off
+# the far side: half of each pair's read-gate cells, with the odd bank's gate registers, stood in the next
+# channel, 200 to 300 um from their SRAM pins (run record Reduced outline). Each read-gate cell and gate register
+# that stands below the top of the array outside its own channel goes back into its channel's pin strip on the
+# side it came from, at the same height, before repair buffers it.
+set returned 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_occupancy\.g_pair_read\W*(\d)\W*\.g_\w+\.u_read_gate/} $name -> pair]} {
+    } elseif {[regexp {^u_occupancy\.g_bank\W*(\d)\W*\.u_bank\.(gate_open|read_issued)} $name -> bank]} {
+        set pair [expr {$bank / 2}]
+    } else {
+        continue
+    }
+    lassign [lindex $channel_boxes $pair] channel_left channel_right
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+    if {$y >= $array_top || ($x >= $channel_left && $x <= $channel_right)} {
+        continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set strip_middle [expr {round(($macro_halo + $pin_strip / 2) * $dbu)}]
+    if {$x > $channel_right && $pair < 3} {
+        set x [expr {$channel_right - $strip_middle - $width / 2}]
+    } else {
+        set x [expr {$channel_left + $strip_middle - $width / 2}]
+    }
+    $inst setLocation $x $y
+    incr returned
+}
+puts "read-gate cells and gate registers returned to their own channels: $returned"
+
 # ELECTRICAL AND TIMING REPAIR
 # Without sizing, the placed netlist reads several nanoseconds short on chains of minimum buffers that
 # repair_design builds on the phase and enable decodes. Setup repair here judges the RTL at its real depth.
