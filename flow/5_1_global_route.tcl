@@ -41,8 +41,10 @@ proc route_overflow {log} {
 pin_access
 utl::teeStringBegin
 # The reduced outline kept 2 of overflow after 30 iterations, on nets that jogged over an SRAM, where no
-# vertical track exists. The iterations stop as soon as the overflow is gone.
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+# vertical track exists, and after the repair below it kept 2 after 100 (thirteenth attempt, run record Reduced
+# outline), still falling. The iterations stop as soon as the overflow is gone, so a route that clears sooner is
+# unchanged by the limit of 200.
+global_route -congestion_iterations 200 -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_congestion.rpt
 set overflow [route_overflow [utl::teeStringEnd]]
 puts "global route overflow $overflow"
@@ -71,7 +73,7 @@ if {$overflow > 0} {
 repair_design -slew_margin 10 -cap_margin 10
 legalize
 utl::teeStringBegin
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+global_route -congestion_iterations 200 -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
 set overflow [route_overflow [utl::teeStringEnd]]
 puts "global route overflow after repair_design $overflow"
