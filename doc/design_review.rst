@@ -159,11 +159,14 @@ README's open items.
        (``_169208_`` takes banks 1 and 2, channels 0 and 1). No such cell can
        stand at one channel's mouth, so the specification's count of 128
        read-data nets a channel did not hold.
-     - The soft pin strips and the count were withdrawn. Keeping the bank
-       module's gates as a hierarchy of their own, with the pair OR in a
-       module of its own, is open: it changes the netlist's names that the
-       constraints and sign-off read.
-     - placements exp B of both outlines (runs/, Reduced outline)
+     - The soft pin strips and the count were withdrawn. Each channel's
+       gates and its pair OR now stand in ``bhd_read_gate``, which synthesis
+       keeps as a hierarchy of its own (``keep_hierarchy``). The constraints
+       name only the SRAMs and the capture registers, which keep their
+       names, and sign-off's size and equiv checks passed on the
+       hierarchical netlist. Fixed.
+     - placements exp B of both outlines; ninth attempt (runs/, Reduced
+       outline)
    * - F2
      - high
      - The soft strips were not left empty. 153 of 384 read-gate cells in the

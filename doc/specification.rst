@@ -340,6 +340,13 @@ which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
   read-data gates and the tie cells beside the SRAM pins, and across the top
   80 um of each channel, its mouth. The middle of each channel below the mouth
   is a placement keep-out and carries only routing.
+- Channels keep their own nets. A net between two channels can only cross the
+  array on Metal5 over the SRAMs, where no vertical track exists. Each
+  channel's read gates and pair OR therefore stand in a module that synthesis
+  keeps whole (``bhd_read_gate``), and placement puts them, with the banks'
+  gate registers, in their own channel's strips. Each channel's read word
+  leaves through a buffer at the top of its own mouth, and each write-data
+  register stands at the height of its data pins in its own channel's strips.
 - Placement keeps no buffering from the timing-driven passes of the global
   placer. Kept, those passes left 11,679 buffers (101,552 um2) in the
   signed-off base of 879,720 um2, placed while the cells were still spread

@@ -514,3 +514,218 @@ stopped in synthesis: the SystemVerilog reader gives each bank instance a
 module of its own (``bhd_sram_512x64$codling_bhd.u_occupancy.g_bank[0].u_bank``),
 and the flow's list of modules to keep lost the ``$`` part of those names
 between make and the shell (``No such module``).
+
+Ninth attempt: each channel's read gates in a module of their own
+-----------------------------------------------------------------
+
+The read gates and the pair OR of each channel now stand in ``bhd_read_gate``,
+which synthesis keeps as a hierarchy of its own (commit b3903d2, the RTL
+attribute ``keep_hierarchy``, which the flow's SystemVerilog reader passes
+on). The synthesized netlist holds four such modules, 2,690 um2 for each
+pair and 1,460 um2 for bank 6, and 93,548 cells against 93,539 before.
+``signoff run --only size,equiv`` passed on it. The rest of the flow was
+that of commit a18d11d. ``make OUTLINE=reduced signoff`` ran from a clean
+checkout with 7 threads (``sb9r``), and the base the same way (``sb9b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - reduced, fifth attempt
+     - reduced, ninth
+     - base, ninth
+   * - read-gate cells in their own channel's pin strips
+     - none kept apart
+     - 1,543 of 1,580, each pair in its own channel
+     - 1,491 of 1,532
+   * - pin strips below the mouths, use
+     - 76.4%
+     - 79.1%
+     - 69.3%
+   * - placed WNS, TNS (slow)
+     - -0.258 ns, -3.300 ns
+     - -0.321 ns, -3.731 ns
+     - -0.620 ns, -4.666 ns
+   * - placement's congestion estimate
+     - 1,531 at 54.1%
+     - 1,244 at 54.4%
+     - 202 at 51.8%
+   * - nets with pins below the mouths of two channels
+     - 749
+     - 802
+     - not counted
+   * - clock-tree stage
+     - setup -0.319 ns, hold +0.059 ns
+     - 347 hold buffers, then legalization failed (DPL-0036, 58 cells)
+     - setup -1.012 ns, hold -0.026 ns (fast), 525 hold buffers
+
+Keeping the gates apart did not take the nets between channels away. Of the
+802 nets, 413 ran from a read gate to a cell in another channel: the capture
+registers and their data cones gather the four channels' words, and the
+placer put 42 of the 64 registers and 44 of their data drivers down the pin
+strips, at the centroid of those words. The legalization that failed was
+that of the clock-tree stage, after its hold repair put 347 buffers at the
+SRAM data inputs of strips already 79% full.
+
+A tenth try, not committed, took every cell out of the strips that neither
+belongs to a read gate, a tie or a bank's gate registers, nor is wired by a
+net of at most nine pins to an SRAM pin or a port (3,677 cells, 65,948 um2),
+and placed them again with the strips blocked (``global_placement
+-incremental``). The incremental placer started them at an overflow of
+0.97, took the wire length from 2.44 m to 4.57 m, and 167 cells found no
+legal site (DPL-0036), among them write-data registers that it left in the
+blocked strips. The open rows' utilization without the strips would have been
+70.2%. It was withdrawn.
+
+Eleventh attempt: capture registers held above the middle of the array
+----------------------------------------------------------------------
+
+Commit fbfce35 placed the 64 capture registers and their data cones (192
+cells, traced back through single-load nets to the read gates) in 16 rows of
+the logic band above the middle of the array, between the mouths of
+channels 1 and 2, and held them during global placement. The clock-tree and
+global-route stages now legalize once more in a window of 2,000 sites and
+400 rows when the default window fails (commit 259a37b); a stage that
+legalizes at the first try is unchanged by that. ``make OUTLINE=reduced
+signoff`` from a clean checkout, 7 threads (``sb11r``), stopped after
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at placement
+     - ninth
+     - eleventh
+   * - capture registers and their data drivers in the pin strips
+     - 42 and 44 of 64
+     - none
+   * - nets with pins below the mouths of two channels
+     - 802 (413 from read gates, 79 from write-data registers)
+     - 616 (299 from read gates, 79 from write-data registers)
+   * - pin strips, use
+     - 79.1%
+     - 73.0%
+   * - placed WNS, TNS (slow)
+     - -0.321 ns, -3.731 ns
+     - -1.077 ns, -26.115 ns
+   * - placement's congestion estimate
+     - 1,244 at 54.4%
+     - 3,228 at 57.8%
+   * - of it over the SRAMs (gcells, vertical)
+     - 37
+     - 529
+
+The read words still ran on diagonals from the read gates deep in their
+channels to the held registers, which stood above banks 3 and 4, and the
+repair buffers on those diagonals were legalized into the strips of the
+channels on the way. Of bank 6's 64 write-data registers, 50 stood in
+channel 2's strips, 400 um from their pins. Overflow in the logic band
+rose too (2,331 against 1,197), most of it 400 to 600 um above the array
+between x = 600 and 1,200 um, where it lay in the ninth attempt as well.
+The held registers were withdrawn.
+
+Twelfth attempt: read words buffered at their mouths, write data at its pins
+----------------------------------------------------------------------------
+
+Commit c4e4a31 took the held capture registers out again. Instead, each
+channel's read word gets an ``sg13g2_buf_4`` at the top of its own mouth
+(256 buffers, eight columns of eight in each mouth), and each write-data
+register goes to the height of its data pins, on the inner edge of its own
+channel's strips (256 registers); both are held during global placement
+and legalized with the rest. Clean checkout, 7 threads (``sb12r``), stopped
+after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at placement
+     - ninth
+     - twelfth
+   * - nets with pins below the mouths of two channels
+     - 802
+     - 453 (150 from read gates, none from write-data registers)
+   * - capture registers and data drivers in the pin strips
+     - 42 and 44
+     - 1 and 1
+   * - pin strips, use
+     - 79.1%
+     - 70.2%
+   * - placed WNS, TNS (slow)
+     - -0.321 ns, -3.731 ns
+     - -0.341 ns, -5.203 ns
+   * - placement's congestion estimate
+     - 1,244 at 54.4%
+     - 1,475 at 54.7%
+   * - of it over the SRAMs (gcells, vertical)
+     - 37
+     - 297
+
+The read-gate cells that still crossed were a pair's own cells standing in
+the next channel, with the gate registers of the odd bank: 164 of pair 1's
+369 in channel 2, and in the ninth attempt about half of every pair
+(pair 0: 241 of 449 in channel 1). The placer spills cells of a full strip
+over the SRAM beside it, and its density force pushes them off the far
+side. Commit ebb3159 therefore returns each read-gate cell and gate
+register that stands below the top of the array outside its own channel to
+its channel's strip, on the side it came from, at the same height, before
+repair. On this placement that moved 197 cells and left none outside.
+
+Thirteenth attempt: read gates returned to their channels
+---------------------------------------------------------
+
+``make OUTLINE=reduced signoff`` from a clean checkout of commit ebb3159,
+7 threads (``sb13r``). Placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth attempt
+     - thirteenth
+   * - read-gate cells and gate registers returned to their channels
+     - none
+     - 153
+   * - nets with pins below the mouths of two channels
+     - not counted (749 in the fifth)
+     - 301, none from read gates or write-data registers; 211 are the
+       write data's arithmetic results, which reach the write-data
+       registers of all four channels at the height of their pins
+   * - pin strips, use
+     - 75.7%
+     - 70.2%
+   * - placed WNS, TNS (slow)
+     - -0.294 ns, -2.065 ns
+     - -0.341 ns, -5.456 ns
+   * - placement's congestion estimate
+     - 1,251
+     - 1,433 at 54.1%, 255 of it over the SRAMs
+   * - clock tree
+     - setup -0.026 ns, hold +0.042 ns
+     - 655 hold buffers, legalized at the first try; setup -1.239 ns,
+       hold +0.085 ns (slow) and +0.042 ns (fast), arrival spread
+       0.481 ns
+   * - first global route after the tree
+     - 0 overflow after about 32 extra iterations
+     - 0 overflow after about 35, at 50.97% demand
+   * - estimate before repair (slow)
+     - -6.192 ns
+     - -6.619 ns, 266 slew and 109 capacitance violations, arrival
+       spread 1.135 ns
+   * - repair_design
+     - 258 buffers, legalization moved cells by 60,696 um
+     - 313 buffers, 7,335 um
+   * - full route after repair, 100 iterations
+     - 970 overflow at 57.57%
+     - 2 overflow at 55.41%
+
+The worst path of the estimate is no longer a read: it runs from the matcher
+broadcast ``u_pair.lane_position[61]`` through two minimum fanout buffers
+(2.10 and 2.36 ns) to an ``sg13g2_a221oi_1`` that takes 5.51 ns into
+``u_matcher.template_accumulator[23]``, a single-size gate on a long wire,
+as in the base's final stage before its ECO round. The two gcells left
+after repair were one in channel 1's strip (9 wires for 8 tracks) and one
+over bank 1 with no vertical track, on a read-gate net of pair 1. The route
+was still falling at the limit, so commit 5538e21 allows 200 iterations;
+a route that clears sooner, as the base's do, is unchanged by that. The
+run went on from global route in the same folder at that commit, since the
+earlier stages' inputs are unchanged.
