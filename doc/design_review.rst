@@ -241,3 +241,91 @@ README's open items.
        centre, and the mouth is the top of a channel.
      - The specification says the foot of channel 1.
      - check-floorplan
+
+Channel rules
+-------------
+
+The channel rules of the specification's floorplan section (read gates kept
+per channel, read words buffered at the mouths, write-data registers at
+their pins, stray read-gate cells returned) were read against the
+requirements by a reviewer who had no part in them, with the thirteenth
+attempt's placement and clock tree of the reduced outline and the ninth
+attempt's base at hand. Figures come from odb and OpenSTA scripts on copies
+of those databases. All findings are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - Counting one trunk for each net that has a pin below a row cut of a
+       channel and one above it, channel 1 of the reduced outline carries
+       222 nets at its worst cut at placement and 307 after the clock tree,
+       against about 233 tracks (F4); 135 of its 186 cuts exceed 233. The
+       base with the earlier flow peaked at 206. The global route of the
+       thirteenth attempt converged all the same, so the 233-track figure
+       is not the router's own capacity.
+     - Open. Remove the causes in G2, G4 and G5, then make the count a
+       check at placement and after the tree.
+     - thirteenth attempt, 4_2_cts
+   * - G2
+     - high
+     - The write-data registers at their pins fail the SRAM data-input hold
+       check (Q at 0.14 ns against 0.35 ns at the fast corner). 461 of the
+       tree stage's 655 hold buffers sit on their outputs (229 in the base
+       with the earlier flow), the strips rise from 68.8% to 81.6%, and the
+       tree stage's legalization pushes tie cells off their pins: 607 of
+       1,655 tie connections reach over 10 um (79 at placement), the
+       farthest 166.5 um.
+     - Open. Put the hold delay in at placement, or place the tie cells
+       again after hold repair.
+     - thirteenth attempt, 4_2_cts
+   * - G3
+     - medium
+     - The write-data registers' enable from ``average_valid`` fans out
+       through minimum buffers to 64 registers along 784 um of each
+       channel: -0.348 ns after the tree, 8 endpoints.
+     - Open. A buffer for each pair at its mouth driving a strong spine;
+       the flow's later repair stages work on it meanwhile.
+     - thirteenth attempt, 4_2_cts
+   * - G4
+     - medium
+     - The address and access controls cross channels: 43 of the 71
+       ``A_ADDR`` pins are driven from another channel's strips, 18 of the
+       36 ``pair_address`` registers stand in another pair's channel, and
+       bank 6's ``A_WEN`` and ``A_REN`` come from a cell in channel 0,
+       1,427 um away. Setup still holds by 1.32 ns or more.
+     - Open. Place each pair's address register and multiplexer at its
+       address pins, and buffer the access controls at each mouth.
+     - thirteenth attempt, 3_place and 4_2_cts
+   * - G5
+     - medium
+     - Returning read-gate cells corrects x only. The SRAM read-data nets
+       reach a median of 73.9 um vertically and 238.6 um at most (bank 2
+       ``A_DOUT[20]`` goes to a gate 128 um below its pin).
+     - Open. Hold each first-level gate at its pin's height during
+       placement.
+     - thirteenth attempt, 3_place
+   * - G6
+     - medium
+     - The base outline has not been placed with the channel rules; its
+       ninth-attempt run used the earlier flow.
+     - Open. Run the base at the commit of the rules.
+     - none yet
+   * - G7
+     - low
+     - The strips also hold about 2,000 other logic cells (16,885 um2) and
+       flops of the updater, the mask builder, the decision unit and the
+       timebase, against the specification's wording.
+     - Open, with F2.
+     - thirteenth attempt, 3_place
+
+The pin rules hold between the outlines on those databases: all 184 west,
+north, notch and east pins are identical in box and layer, and the 35 south
+pins keep their order and move up by exactly 64.26 um.

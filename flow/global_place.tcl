@@ -198,6 +198,108 @@ foreach inst [$block getInsts] {
 }
 puts "read-gate cells and gate registers returned to their own channels: $returned"
 
+# SRAM ADDRESS AND CONTROLS
+# The thirteenth attempt's route after repair kept 5 overflowed gcells, all in the one gcell row at the SRAMs'
+# address and control pins: 43 of the 71 address pins were driven from another channel's strips, and bank 6's
+# write and read enables from channel 0, 1,427 um away (design review, Channel rules, G4). Each cell that drives
+# the address or control pins of one channel's SRAMs goes into that channel at the pins' height, with a register
+# that feeds it alone. A net that reaches the control pins of several channels gets a buffer at the top of each
+# channel's mouth for that channel's pins.
+proc channel_of_pin {term} {
+    global channel_boxes
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set index 0
+    foreach channel $channel_boxes {
+        lassign $channel left right
+        if {$x >= $left - 1000 && $x <= $right + 1000} {
+            return $index
+        }
+        incr index
+    }
+    error "SRAM pin [[$term getInst] getName]/[[$term getMTerm] getName] faces no channel"
+}
+proc move_into_channel {inst pair y} {
+    global channel_boxes macro_halo pin_strip dbu
+    lassign [lindex $channel_boxes $pair] channel_left channel_right
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set strip_middle [expr {round(($macro_halo + $pin_strip / 2) * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    if {$x > $channel_right && $pair < 3} {
+        set x [expr {$channel_right - $strip_middle - $width / 2}]
+    } else {
+        set x [expr {$channel_left + $strip_middle - $width / 2}]
+    }
+    $inst setLocation $x $y
+}
+set control_moved 0
+set control_buffers 0
+set control_nets {}
+foreach inst [concat [masters_of RM_IHPSG13_1P_512x64_c2_bm_bist] [masters_of RM_IHPSG13_1P_256x64_c2_bm_bist]] {
+    foreach term [$inst getITerms] {
+        if {[regexp {^A_(ADDR|MEN|WEN|REN)} [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+            dict set control_nets [[$term getNet] getName] [$term getNet]
+        }
+    }
+}
+dict for {name net} $control_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    set by_channel {}
+    foreach term [$net getITerms] {
+        if {[[[$term getInst] getMaster] isBlock]} {
+            dict lappend by_channel [channel_of_pin $term] $term
+        }
+    }
+    if {[dict size $by_channel] == 1} {
+        set pair [lindex [dict keys $by_channel] 0]
+        lassign [lindex $channel_boxes $pair] channel_left channel_right
+        set source [$driver getInst]
+        set box [$source getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$source isFixed] || [$source getPlacementStatus] eq "FIRM" || ($x >= $channel_left && $x <= $channel_right)} {
+            continue
+        }
+        set pin [[lindex [dict get $by_channel $pair] 0] getBBox]
+        set y [expr {[$core yMin] + (([$pin yMin] - [$core yMin]) / $row_step) * $row_step}]
+        move_into_channel $source $pair $y
+        incr control_moved
+        # A register that feeds only this cell goes with it.
+        foreach input [$source getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL" || [llength [[$input getNet] getITerms]] != 2} {
+                continue
+            }
+            set feeder [[$input getNet] getFirstOutput]
+            if {$feeder ne "NULL" && [regexp {^sg13g2_s?df} [[[$feeder getInst] getMaster] getName]]} {
+                move_into_channel [$feeder getInst] $pair $y
+                incr control_moved
+            }
+        }
+        continue
+    }
+    dict for {pair terms} $by_channel {
+        lassign [lindex $channel_boxes $pair] channel_left channel_right
+        set buffer [odb::dbInst_create $block $mouth_buffer "channel_control_buffer_${control_buffers}"]
+        set out [odb::dbNet_create $block "channel_control_${control_buffers}"]
+        foreach term $terms {
+            $term disconnect
+            $term connect $out
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        set x [expr {($channel_left + $channel_right) / 2 + ($control_buffers % 8 - 4) * round(4.8 * $dbu)}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+        set y [expr {[$core yMin] + (($array_top - [$core yMin]) / $row_step - 11 - $control_buffers / 8 % 4) * $row_step}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr control_buffers
+    }
+}
+puts "SRAM address and controls: $control_moved cells moved into their channels, $control_buffers buffers at the mouths"
+
 # ELECTRICAL AND TIMING REPAIR
 # Without sizing, the placed netlist reads several nanoseconds short on chains of minimum buffers that
 # repair_design builds on the phase and enable decodes. Setup repair here judges the RTL at its real depth.
