@@ -166,20 +166,16 @@ proc stronger_master {master} {
     return NULL
 }
 
-# A driver with no stronger size gets a buffer beside it, which takes over every load and the long wire.
+# A driver with no stronger size gets a buffer beside its output pin, which takes over every load and the long
+# wire. An SRAM has many outputs, so the buffer goes on the violating pin's own net, at the pin.
 set slew_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set slew_buffers 0
 while {[$block findInst "eco_slew_buffer_$slew_buffers"] ne "NULL"} {
     incr slew_buffers
 }
-proc buffer_driver {inst} {
+proc buffer_driver {output} {
     set block [ord::get_db_block]
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set output $iterm
-        }
-    }
+    set inst [$output getInst]
     set net [$output getNet]
     set buffer [odb::dbInst_create $block $::slew_buffer_master "eco_slew_buffer_$::slew_buffers"]
     set loads [odb::dbNet_create $block "eco_slew_net_$::slew_buffers"]
@@ -191,9 +187,15 @@ proc buffer_driver {inst} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $loads
-    $buffer setLocation {*}[$inst getLocation]
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$output getBBox]
+        $buffer setLocation [$pin xMin] [$pin yMin]
+    } else {
+        $buffer setLocation {*}[$inst getLocation]
+    }
     $buffer setPlacementStatus PLACED
-    puts "eco: [$inst getName] has no stronger size than [[$inst getMaster] getName], buffer added"
+    puts "eco: [$inst getName]/[[$output getMTerm] getName] has no stronger size than [[$inst getMaster] getName],\
+        buffer added"
     incr ::slew_buffers
 }
 
@@ -214,19 +216,24 @@ for {set round 0} {$round < 3} {incr round} {
         if {$driver eq "NULL"} {
             error "no driver on the net of $name"
         }
-        set inst [$driver getInst]
-        if {[lsearch -exact $drivers $inst] < 0} {
-            lappend drivers $inst
+        if {[lsearch -exact $drivers $driver] < 0} {
+            lappend drivers $driver
         }
     }
-    foreach inst $drivers {
+    set swapped {}
+    foreach driver $drivers {
+        set inst [$driver getInst]
         set master [$inst getMaster]
         set stronger [stronger_master $master]
         if {$stronger eq "NULL"} {
-            buffer_driver $inst
+            buffer_driver $driver
             incr resized
             continue
         }
+        if {[lsearch -exact $swapped $inst] >= 0} {
+            continue
+        }
+        lappend swapped $inst
         $inst swapMaster $stronger
         puts "eco: [$inst getName] [$master getName] -> [$stronger getName]"
         incr resized
