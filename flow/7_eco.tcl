@@ -281,15 +281,15 @@ proc single_size_drivers {} {
         if {$term eq "NULL" || ![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
         set box [[$term getNet] getTermBBox]
         if {[$box dx] + [$box dy] < 100 * [[ord::get_db_block] getDefUnits]} continue
-        if {[lsearch -exact $drivers $inst] < 0} {
-            lappend drivers $inst
+        if {[lsearch -exact $drivers $term] < 0} {
+            lappend drivers $term
         }
     }
     return $drivers
 }
 if {[sta::worst_slack -max -corner slow] < 0} {
-    foreach inst [single_size_drivers] {
-        buffer_driver $inst
+    foreach output [single_size_drivers] {
+        buffer_driver $output
     }
 }
 
