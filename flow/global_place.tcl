@@ -201,10 +201,12 @@ puts "read-gate cells and gate registers returned to their own channels: $return
 # SRAM ADDRESS AND CONTROLS
 # The thirteenth attempt's route after repair kept 5 overflowed gcells, all in the one gcell row at the SRAMs'
 # address and control pins: 43 of the 71 address pins were driven from another channel's strips, and bank 6's
-# write and read enables from channel 0, 1,427 um away (design review, Channel rules, G4). Each cell that drives
-# the address or control pins of one channel's SRAMs goes into that channel at the pins' height, with a register
-# that feeds it alone. A net that reaches the control pins of several channels gets a buffer at the top of each
-# channel's mouth for that channel's pins.
+# write and read enables from channel 0, 1,427 um away (design review, Channel rules, G4). Placed at the pins'
+# height, those drivers drew the address broadcast across the array in that row, and the route after repair
+# left 464 (fourteenth attempt). Each cell that drives the address or control pins of one channel's SRAMs
+# therefore goes to the top of that channel's mouth, with a register that feeds it alone, so that the broadcast
+# stays in the logic band and each channel's address runs down its own channel. A net that reaches the control
+# pins of several channels gets a buffer at the top of each channel's mouth for that channel's pins.
 proc channel_of_pin {term} {
     global channel_boxes
     set box [$term getBBox]
@@ -263,8 +265,7 @@ dict for {name net} $control_nets {
         if {[$source isFixed] || [$source getPlacementStatus] eq "FIRM" || ($x >= $channel_left && $x <= $channel_right)} {
             continue
         }
-        set pin [[lindex [dict get $by_channel $pair] 0] getBBox]
-        set y [expr {[$core yMin] + (([$pin yMin] - [$core yMin]) / $row_step) * $row_step}]
+        set y [expr {[$core yMin] + (($array_top - [$core yMin]) / $row_step - 11) * $row_step}]
         move_into_channel $source $pair $y
         incr control_moved
         # A register that feeds only this cell goes with it.
