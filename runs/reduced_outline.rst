@@ -728,4 +728,62 @@ over bank 1 with no vertical track, on a read-gate net of pair 1. The route
 was still falling at the limit, so commit 5538e21 allows 200 iterations;
 a route that clears sooner, as the base's do, is unchanged by that. The
 run went on from global route in the same folder at that commit, since the
-earlier stages' inputs are unchanged.
+earlier stages' inputs are unchanged. Its first route again cleared, and
+the route after repair stopped short of the new limit::
+
+   [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
+   Metal4          253564        150770           59.46%             0 /  1 /  5
+   Total          1318984        734565           55.69%             0 /  1 /  5
+   global route after repair_design left 5 overflow
+
+All five gcells lie in one row, y = 582.66 to 589.86 um, three in channels
+0, 1 and 3 and two over the SRAMs: the row of the SRAMs' address and
+control pins. A review of the channel rules found at the same time that 43
+of the 71 address pins were driven from another channel's strips and bank
+6's write and read enables from channel 0 (design review, Channel rules,
+G4). Commit 4e2ec07 places each driver of one channel's address or control
+pins in that channel at the pins' height, with a register that feeds it
+alone, and gives a control net that reaches several channels a buffer at
+each mouth.
+
+Fourteenth attempt: address and control drivers at their pins
+-------------------------------------------------------------
+
+``make OUTLINE=reduced signoff`` from a clean checkout of commit 4e2ec07,
+7 threads (``sb14r``). The new step moved 35 drivers of single-channel
+address and control nets, with their registers, into their channels at the
+pins' height, and gave 8 multi-channel control nets a buffer at each mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - thirteenth
+     - fourteenth
+   * - placement's congestion estimate
+     - 1,433 at 54.1%
+     - 1,525 at 54.1%, 313 of it over the SRAMs
+   * - clock tree, setup and hold (slow)
+     - -1.239 ns, +0.085 ns
+     - -1.259 ns, +0.060 ns
+   * - first global route
+     - 0 overflow after about 35 extra iterations
+     - 0 overflow after 33
+   * - estimate before repair (slow)
+     - -6.619 ns, 266 slew and 109 capacitance violations
+     - -6.292 ns, 308 slew and 107 capacitance violations
+   * - repair_design
+     - 313 buffers, legalization moved cells by 7,335 um
+     - 272 buffers, 66,072 um
+   * - route after repair
+     - 5 overflow at 55.69% (GRT-0230 after 98 iterations)
+     - 464 overflow at 54.69% (GRT-0230 after 116), 362 over the SRAMs
+       and 101 in the channels below the mouths
+
+Placed at the pins' height, the drivers drew the address broadcast of the
+timebase across the array in the pins' own row, and repair's legalization
+moved nine times as much. Commit df54657 puts those drivers at the top of
+their channel's mouth instead, so that the broadcast stays in the logic
+band and each channel's nine address nets run down its own channel. That
+fifteenth attempt (``sb15r``) was started from a clean checkout at 7
+threads.
