@@ -165,3 +165,46 @@ recorded figures as well::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS codling_bhd-base: 30 passed; not applicable: frozen,
     rebuilt, levels, faults
+
+Rebuild of the current RTL
+--------------------------
+
+The base was built again with each channel's read gates kept as a module
+(commit b3903d2), by ``make signoff`` from a clean checkout with 7 threads
+(``sb9b``); its placement predates the channel rules. Its stages up to the
+final one compare with the rebuild of 16cc646 as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 16cc646
+     - b3903d2
+   * - clock tree, setup (slow)
+     - -0.642 ns
+     - -1.012 ns, 525 hold buffers
+   * - global route, before and after repair (slow)
+     - -2.943 ns, -1.060 ns
+     - -1.550 ns, -1.248 ns
+   * - final stage, setup and hold
+     - -0.946 ns, -0.091 ns (fast)
+     - -0.833 ns, -0.087 ns (fast), -0.120 ns (slow)
+   * - final stage, slew and capacitance violations
+     - 23 and 7
+     - 12 and 13
+   * - cell area at the final stage
+     - 796,625 um2
+     - 796,589 um2
+
+The first ECO rounds of this run stopped short. Two SRAM read-data pins
+(``u_occupancy.g_bank[1].u_bank.u_macro/A_DOUT[19]`` and bank 5's
+``A_DOUT[62]``, 0.07 pF against 0.064 pF) stayed over their limit through
+four rounds, because the round's buffer step took the macro as its driver
+and buffered its last output pin, at the macro's origin, so make signoff
+stopped with ``ECO rounds left violations``. The rounds otherwise closed
+setup and hold (+0.027 ns and +0.031 ns after the second). Commit c218c36
+buffers the violating pin's own net at the pin, and commit f9be7e6 passes
+the output pin from the single-size-gate step as well, where the first fix
+had left an instance (``Invalid method`` in the next run). The rounds and
+sign-off were started again at f9be7e6 in the same folder, from the final
+stage's saved database.

@@ -322,3 +322,59 @@ corner (hold).
      - 0
      - 0 router, DRC and LVS pass
      - 799,524 um2 (sign-off), 55.0%
+   * - reduced, ninth attempt: read gates kept per channel, commit b3903d2 (reduced_outline)
+     - clock tree, legalization failed (DPL-0036, 58 cells)
+     - -0.321 (placed)
+     - -3.731 (placed)
+     - not read
+     - 1,244
+     - not routed
+     - 57.3% of the open rows
+   * - base, ninth attempt: make signoff at b3903d2, ECO rounds at c218c36 and f9be7e6 (closure)
+     - final stage; first ECO rounds stopped on faults of the round script; rounds and sign-off rerun
+     - -0.833 (final stage)
+     - -5.514
+     - -0.087 (fast), -0.120 (slow)
+     - 202 at placement, 0 at global route
+     - not read
+     - 796,589 um2
+   * - reduced, tenth try: strips cleared by incremental placement, not committed (reduced_outline)
+     - legalization failed (DPL-0036, 167 cells)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 70.2% without the strips
+   * - reduced, eleventh attempt: capture registers held mid-array, commit fbfce35 (reduced_outline)
+     - placement, stopped
+     - -1.077
+     - -26.115
+     - not read
+     - 3,228
+     - not routed
+     - 57.3%
+   * - reduced, twelfth attempt: read words buffered at the mouths, write data at its pins, commit c4e4a31 (reduced_outline)
+     - placement, stopped
+     - -0.341
+     - -5.203
+     - not read
+     - 1,475
+     - not routed
+     - 57.6%
+   * - reduced, thirteenth attempt: stray read-gate cells returned, commits ebb3159 and 5538e21 (reduced_outline)
+     - global route after repair, 5 overflow (GRT-0230)
+     - -6.619 (first global route, before repair)
+     - -368.143
+     - -0.674 (fast, before repair)
+     - 1,433 at placement; 0 at the first route, 5 after repair
+     - not routed
+     - 57.6%
+   * - reduced, fourteenth attempt: address and control drivers at their pins, commit 4e2ec07 (reduced_outline)
+     - global route after repair, 464 overflow (GRT-0230)
+     - -6.292 (first global route, before repair)
+     - -508.642
+     - -0.288 (fast, before repair)
+     - 1,525 at placement; 0 at the first route, 464 after repair
+     - not routed
+     - 57.6%

@@ -7,32 +7,30 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: base outline signed off from committed files by `make signoff`: `SIGNOFF PASS` in 29 checks, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. The reduced outline is not
-routed and not signed off.** The reduced outline missed global route or
-legalization in eight attempts. Logic placed down the channels' pin strips,
-joined across the array by read gates that flat synthesis merged across
-channels, makes nets that cross the SRAMs where no vertical track exists
-(run record Reduced outline). Release 1.0 is not made, because it needs both
-outlines signed off.
+**Status: the base outline was signed off from committed files by `make signoff` at commit a18d11d, on the RTL before each channel's read gates were kept as a module of their own: `SIGNOFF PASS` in 29 checks, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. The current RTL (commit b3903d2) is not yet signed off in either outline.** Its base rebuild from a clean checkout reached the final stage (setup -0.833 ns, hold -0.120 ns) and its ECO rounds and sign-off were still running when this README was written. The reduced outline is not routed after fourteen attempts. Its best, the thirteenth, cleared the first global route and left 5 overflowed gcells after the repair that follows it, against 970 in the fourth (run record Reduced outline). Release 1.0 is not made, because it needs both outlines signed off.
 
 ![Routed layout, base outline, rebuilt by make signoff: SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
 ## Targets
 
-Base figures come from `make signoff` as run here. Its stages up to the
-final one ran from a clean checkout of commit 16cc646 with an empty build
-folder. Its ECO rounds, sign-off and own checks ran as `make signoff` at
-commit a18d11d in a copy of that build folder, because only the round script
-had changed and make redid nothing else. A clean checkout of a18d11d with an
-empty folder reproduced every stage's figures through the final stage and was
-then stopped (run record Closure by class). The RTL is frozen at the content
-of commit c2e29ef. Records are in runs/, under the titles named in the last
-column.
+Base figures come from `make signoff` as run here, on the RTL of commit
+c2e29ef. Its stages up to the final one ran from a clean checkout of commit
+16cc646 with an empty build folder. Its ECO rounds, sign-off and own checks
+ran as `make signoff` at commit a18d11d in a copy of that build folder,
+because only the round script had changed and make redid nothing else. A
+clean checkout of a18d11d with an empty folder reproduced every stage's
+figures through the final stage and was then stopped (run record Closure by
+class). Since then the RTL has one change, at commit b3903d2: each channel's
+read gates and pair OR stand in a module that synthesis keeps whole (design
+review, Floorplan rework, F1). The function, ports and pipeline are
+unchanged, and the bench, coverage and mutants pass on it. The reduced
+column gives the best attempt, the thirteenth (commits ebb3159 and 5538e21).
+Records are in runs/, under the titles named in the last column.
 
 | target | required | base | reduced | run |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.048 ns | not routed | Closure by class |
-| hold, fast and slow corners | >= 0 | sign-off +0.008 ns (fast) | not routed | Closure by class |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.048 ns | not routed; -6.619 ns at the first global route, before repair | Closure by class, Reduced outline |
+| hold, fast and slow corners | >= 0 | sign-off +0.008 ns (fast) | not routed; +0.085 ns (slow) and +0.042 ns (fast) after the clock tree | Closure by class, Reduced outline |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | same SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
 | port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port skew 0.087 ns | not routed | Closure by class |
 | latency | <= 8 cycles | 8 (bench_latency_cycles) | same RTL | Closure by class |
@@ -45,10 +43,10 @@ column.
 | layers | signals Metal1..Metal5, no TopMetal2 | signals Metal2..Metal5; TopMetal1 straps; no TopMetal2 shape | not routed | Closure by class |
 | clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 99.1 ps; sign-off clocks passes in both modes | not routed | Closure by class |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes | not routed | Closure by class |
-| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC and LVS pass (DRC without density, SRAMs as black boxes) | not routed | Closure by class |
+| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC and LVS pass (DRC without density, SRAMs as black boxes) | not routed; 5 overflowed gcells after the global-route repair | Closure by class, Reduced outline |
 | static IR drop | 3% a rail | VDD 0.044%, VSS 0.067% at 64.0 mW | not routed | Closure by class |
 | cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 | planned 46,901 after scan replacement at 24 templates; 57,978 routed without fill and diodes | not routed | Trial synthesis and the template count, Closure by class |
-| cell area, utilization | within 16 points of the start | 799,524 um2 at sign-off, 55.1%; floorplan check passes | 710,329 um2 placed | Closure by class, Reduced outline |
+| cell area, utilization | within 16 points of the start | 799,524 um2 at sign-off, 55.1%; floorplan check passes | 57.6% of the open rows at placement | Closure by class, Reduced outline |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | sign-off coverage and mutants pass | same bench | Closure by class |
 
 ## Test command
@@ -108,26 +106,36 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- The reduced outline has no routed database after eight attempts (run
-  record Reduced outline). A fix needs each bank's read gates kept apart in
-  the netlist, placed at their pins, and a fence that keeps other logic out
-  of the pin strips. So it has no sign-off, no hand-off views and no pin
-  comparison of routed databases.
-- Findings F1 to F5 and F9 of the floorplan review are open (design review,
-  Floorplan rework).
-- The base's ECO rounds and sign-off ran in a copy of the build folder of the
-  clean run of commit 16cc646, not in an empty folder of their own commit. A
-  clean run of a18d11d matched it stage by stage through the final stage and
-  was stopped.
-- The first ECO round read 0.30 ns worse at its final stage than its own
-  estimate, because the estimate still timed each buffered wire on its gate.
-  The second round's estimate and extraction agreed within 5 ps.
+- The current RTL (commit b3903d2) is not signed off. The base's rebuild ran
+  its stages up to the final one from a clean checkout of b3903d2 and reached
+  setup -0.833 ns and hold -0.120 ns at the final stage, with 796,589 um2 of
+  cells. Its first ECO rounds stopped on two faults of the round script,
+  fixed at commits c218c36 and f9be7e6: an SRAM read-data pin over its
+  capacitance limit got its buffer on the wrong pin, and then the
+  single-size-gate step passed the wrong argument. The rounds and sign-off
+  were then started again at f9be7e6 in the same folder, so they would not be
+  one clean run of one commit either.
+- The reduced outline has no routed database after fourteen attempts (run
+  record Reduced outline). The thirteenth cleared its first global route and
+  left 5 overflowed gcells after repair, all in the row of the SRAMs' address
+  and control pins. The fourteenth placed those pins' drivers at the pins and
+  left 464; the fifteenth, with the drivers at the top of their mouths, was
+  running. The estimate before repair is -6.6 ns, on single-size gates
+  driving long wires in the matcher. So the reduced outline has no sign-off,
+  no hand-off views and no pin comparison of routed databases.
+- The channel rules placed since commit c4e4a31 (read words buffered at the
+  mouths, write-data registers at their pins, stray read-gate cells
+  returned, address and control drivers moved) have run only in the reduced
+  outline past placement. The base ran through placement with them in CI
+  only.
+- Findings F2 to F5 and F9 of the floorplan review and G1 to G7 of the
+  review of the channel rules are open (design review).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
 - Release 1.0 is not made: it needs both outlines signed off and `make
   signoff` at the release commit. `signoff run --release` on the base's
-  signed-off views (commit a18d11d) ends `SIGNOFF PASS codling_bhd-base: 30
-  passed`, with the recorded figures compared (record 19 of 19).
+  signed-off views of commit a18d11d ended `SIGNOFF PASS codling_bhd-base:
+  30 passed`, with the recorded figures compared (record 19 of 19).
 - Hand-off views of the base are written by `make handoff` and read back by
-  `make check-handoff` (11 passed on the signed-off views, the largest
+  `make check-handoff` (11 passed on the views of a18d11d, the largest
   difference between the models and the block 1.0 ps). They are built, not
   committed, and no chip-level run has read them.
