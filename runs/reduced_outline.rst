@@ -787,3 +787,12 @@ their channel's mouth instead, so that the broadcast stays in the logic
 band and each channel's nine address nets run down its own channel. That
 fifteenth attempt (``sb15r``) was started from a clean checkout at 7
 threads.
+
+The router's map of the thirteenth attempt's route after repair (the flow's
+own picture of ``5_1_grt_overflow.odb``, reduced to 640 pixels and 64
+colours) shows the logic band above 80% throughout, as in the fourth
+attempt, with the channels' pin strips and the foot of the mask channel
+the fullest parts of the array:
+
+.. image:: reduced_congestion_attempt13.png
+   :width: 600
