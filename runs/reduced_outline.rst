@@ -791,8 +791,7 @@ threads.
 The router's map of the thirteenth attempt's route after repair (the flow's
 own picture of ``5_1_grt_overflow.odb``, reduced to 640 pixels and 64
 colours) shows the logic band above 80% throughout, as in the fourth
-attempt, with the channels' pin strips and the foot of the mask channel
-the fullest parts of the array:
+attempt. The SRAMs show as full because they leave no vertical track:
 
 .. image:: reduced_congestion_attempt13.png
    :width: 600
