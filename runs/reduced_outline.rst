@@ -795,3 +795,33 @@ attempt. The SRAMs show as full because they leave no vertical track:
 
 .. image:: reduced_congestion_attempt13.png
    :width: 600
+
+Fifteenth attempt: address and control drivers at the mouths
+------------------------------------------------------------
+
+``make OUTLINE=reduced signoff`` from a clean checkout of commit df54657,
+7 threads (``sb15r``). The same 35 drivers and 8 buffers went to the top of
+their channels' mouths. The clock-tree stage ended better (setup -0.837 ns,
+hold +0.060 ns), but placement's congestion estimate rose to 2,746, 1,125
+of it over the SRAMs, and the first global route itself failed::
+
+   [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
+   Total          1318984        714026           54.13%             1 /  3 / 234
+   5_1_grt_routed slow: setup WNS -13.610 ns, TNS -1430.436 ns, hold WNS -1.061 ns, TNS -60.155 ns
+
+185 of the 234 overflowed gcells lay over the SRAMs. Moving the address
+and control drivers made the route worse in both places we put them, so the
+step was taken out again. The flow is back at the thirteenth attempt's
+placement, which is the best the reduced outline has reached: its first
+route clears, and 5 gcells stay overflowed after the repair that follows.
+What is left for the next attempt:
+
+- The estimate before repair is 6.3 to 6.6 ns short on single-size gates
+  (``sg13g2_a221oi_1``, ``sg13g2_o21ai_1``) that drive long wires in the
+  matcher, the fault that the base's ECO round mends by buffering. Buffering
+  them at placement, where legalization moves little, would leave repair
+  at global route less to insert.
+- The write-data registers at their pins need 461 hold buffers, which push
+  tie cells off their pins (design review, Channel rules, G2).
+- The address and controls still cross channels (G4). Neither placement of
+  their drivers tried here helped.
