@@ -378,3 +378,11 @@ corner (hold).
      - 1,525 at placement; 0 at the first route, 464 after repair
      - not routed
      - 57.6%
+   * - reduced, fifteenth attempt: address and control drivers at the mouths, commit df54657 (reduced_outline)
+     - first global route, 234 overflow (GRT-0230); step taken out again
+     - -13.610 (first global route)
+     - -1430.436
+     - -1.061 (slow, first global route)
+     - 2,746 at placement; 234 at the first route
+     - not routed
+     - 57.6%

@@ -7,7 +7,7 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline was signed off from committed files by `make signoff` at commit a18d11d, on the RTL before each channel's read gates were kept as a module of their own: `SIGNOFF PASS` in 29 checks, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. The current RTL (commit b3903d2) is not yet signed off in either outline.** Its base rebuild from a clean checkout reached the final stage (setup -0.833 ns, hold -0.120 ns) and its ECO rounds and sign-off were still running when this README was written. The reduced outline is not routed after fourteen attempts. Its best, the thirteenth, cleared the first global route and left 5 overflowed gcells after the repair that follows it, against 970 in the fourth (run record Reduced outline). Release 1.0 is not made, because it needs both outlines signed off.
+**Status: the base outline was signed off from committed files by `make signoff` at commit a18d11d, on the RTL before each channel's read gates were kept as a module of their own: `SIGNOFF PASS` in 29 checks, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. The current RTL (commit b3903d2) is not yet signed off in either outline.** Its base rebuild from a clean checkout reached the final stage (setup -0.833 ns, hold -0.120 ns) and its ECO rounds and sign-off were still running when this README was written. The reduced outline is not routed after fifteen attempts. Its best, the thirteenth, cleared the first global route and left 5 overflowed gcells after the repair that follows it, against 970 in the fourth (run record Reduced outline). Release 1.0 is not made, because it needs both outlines signed off.
 
 ![Routed layout, base outline, rebuilt by make signoff: SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
@@ -115,18 +115,18 @@ the IHP SG13G2 kit.
   single-size-gate step passed the wrong argument. The rounds and sign-off
   were then started again at f9be7e6 in the same folder, so they would not be
   one clean run of one commit either.
-- The reduced outline has no routed database after fourteen attempts (run
+- The reduced outline has no routed database after fifteen attempts (run
   record Reduced outline). The thirteenth cleared its first global route and
   left 5 overflowed gcells after repair, all in the row of the SRAMs' address
   and control pins. The fourteenth placed those pins' drivers at the pins and
-  left 464; the fifteenth, with the drivers at the top of their mouths, was
-  running. The estimate before repair is -6.6 ns, on single-size gates
-  driving long wires in the matcher. So the reduced outline has no sign-off,
+  left 464 after repair; the fifteenth put them at the top of their mouths,
+  and its first route failed with 234. That step was taken out again, so the
+  flow places as the thirteenth attempt did. The estimate before repair is
+  -6.6 ns, on single-size gates driving long wires in the matcher. So the reduced outline has no sign-off,
   no hand-off views and no pin comparison of routed databases.
 - The channel rules placed since commit c4e4a31 (read words buffered at the
   mouths, write-data registers at their pins, stray read-gate cells
-  returned, address and control drivers moved) have run only in the reduced
-  outline past placement. The base ran through placement with them in CI
+  returned) have run only in the reduced outline past placement. The base ran through placement with them in CI
   only.
 - Findings F2 to F5 and F9 of the floorplan review and G1 to G7 of the
   review of the channel rules are open (design review).
