@@ -207,4 +207,56 @@ buffers the violating pin's own net at the pin, and commit f9be7e6 passes
 the output pin from the single-size-gate step as well, where the first fix
 had left an instance (``Invalid method`` in the next run). The rounds and
 sign-off were started again at f9be7e6 in the same folder, from the final
-stage's saved database.
+stage's saved database, and ended ``SIGNOFF PASS codling_bhd-base: 29
+passed``, recorded in runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first round, final stage
+     - second round, final stage
+     - sign-off
+   * - setup, slow corner
+     - -0.660 ns, TNS -3.850 ns
+     - +0.003 ns
+     - +0.003 ns (``u_pair.lane_position[34]`` to
+       ``u_matcher.template_accumulator[19]``)
+   * - hold
+     - +0.033 ns (slow), +0.031 ns (fast)
+     - +0.031 ns (fast)
+     - +0.031 ns (``pair_data`` to bank 6's ``A_DIN[29]`` is the worst
+       at the slow corner, +0.033 ns)
+   * - slew, capacitance
+     - 0 and 1 (a fanout buffer, 0.31 pF for 0.30)
+     - 0 and 0
+     - electrical passes
+   * - clock-pin slew (typical), port-register skew
+     - not read
+     - not read
+     - 86.1 ps; 0.095 ns (slow)
+   * - antennas, router violations
+     - 1 antenna pin, mended in the round
+     - 0 and 0
+     - antenna and routing pass
+   * - DRC, LVS
+     - not run
+     - not run
+     - pass (DRC without density, 3,396 s)
+   * - static IR drop, VDD and VSS
+     - not run
+     - not run
+     - 0.037% and 0.092% at 62.7 mW
+   * - cell area, utilization
+     - 798,116 um2
+     - 798,249 um2
+     - 799,354 um2, 55.1% (floorplan check)
+
+Scan shift through the 8 chains, the four-state reset, the port-register
+clocks in both modes at both corners, TopMetal2 and the floorplan check on
+the final database passed after it (6 passed, 0 failed). Each round buffered
+the same four single-size gates three times over in its electrical loop,
+because a driver's net keeps its extracted wire after its loads move to the
+new buffer. That costs delay on those paths and is left as it is.
+The setup margin of 3 ps is thin; the estimate of the second round and
+the sign-off's extraction agreed to the picosecond.

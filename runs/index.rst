@@ -330,14 +330,22 @@ corner (hold).
      - 1,244
      - not routed
      - 57.3% of the open rows
-   * - base, ninth attempt: make signoff at b3903d2, ECO rounds at c218c36 and f9be7e6 (closure)
-     - final stage; first ECO rounds stopped on faults of the round script; rounds and sign-off rerun
+   * - base, ninth attempt: make signoff at b3903d2, final stage (closure)
+     - final stage; the first ECO rounds stopped on two faults of the round script
      - -0.833 (final stage)
      - -5.514
      - -0.087 (fast), -0.120 (slow)
      - 202 at placement, 0 at global route
      - not read
      - 796,589 um2
+   * - base, ECO rounds, sign-off and own checks by make signoff at f9be7e6 on that run's stages (closure)
+     - GDS, sign-off (recorded), SIGNOFF PASS
+     - +0.003 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 799,354 um2 (sign-off), 55.1%
    * - reduced, tenth try: strips cleared by incremental placement, not committed (reduced_outline)
      - legalization failed (DPL-0036, 167 cells)
      - not read

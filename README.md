@@ -7,32 +7,34 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline was signed off from committed files by `make signoff` at commit a18d11d, on the RTL before each channel's read gates were kept as a module of their own: `SIGNOFF PASS` in 29 checks, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. The current RTL (commit b3903d2) is not yet signed off in either outline.** Its base rebuild from a clean checkout reached the final stage (setup -0.833 ns, hold -0.120 ns) and its ECO rounds and sign-off were still running when this README was written. The reduced outline is not routed after fifteen attempts. Its best, the thirteenth, cleared the first global route and left 5 overflowed gcells after the repair that follows it, against 970 in the fourth (run record Reduced outline). Release 1.0 is not made, because it needs both outlines signed off.
+**Status: the base outline is signed off on the current RTL by `make signoff`: `SIGNOFF PASS` in 29 checks, with setup +0.003 ns and hold +0.031 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. Its stages up to the final one ran from a clean checkout of commit b3903d2, and its ECO rounds, sign-off and own checks at commit f9be7e6 in the same folder, so it is not one clean run of one commit. The reduced outline is not routed and not signed off.** After fifteen attempts its best, the thirteenth, cleared the first global route and left 5 overflowed gcells after the repair that follows it, against 970 in the fourth (run record Reduced outline). Release 1.0 is not made, because it needs both outlines signed off.
 
-![Routed layout, base outline, rebuilt by make signoff: SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
+![Routed layout, base outline, signed off on the current RTL: SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
 ## Targets
 
-Base figures come from `make signoff` as run here, on the RTL of commit
-c2e29ef. Its stages up to the final one ran from a clean checkout of commit
-16cc646 with an empty build folder. Its ECO rounds, sign-off and own checks
-ran as `make signoff` at commit a18d11d in a copy of that build folder,
-because only the round script had changed and make redid nothing else. A
-clean checkout of a18d11d with an empty folder reproduced every stage's
-figures through the final stage and was then stopped (run record Closure by
-class). Since then the RTL has one change, at commit b3903d2: each channel's
-read gates and pair OR stand in a module that synthesis keeps whole (design
-review, Floorplan rework, F1). The function, ports and pipeline are
-unchanged, and the bench, coverage and mutants pass on it. The reduced
-column gives the best attempt, the thirteenth (commits ebb3159 and 5538e21).
-Records are in runs/, under the titles named in the last column.
+Base figures come from `make signoff` as run here, with 7 threads. Its
+stages up to the final one ran from a clean checkout of commit b3903d2 with
+an empty build folder (109 minutes, beside other runs). Its first ECO rounds
+stopped on two faults of the round script, fixed at commits c218c36 and
+f9be7e6. The rounds, sign-off and own checks then ran as `make signoff` at
+f9be7e6 in the same folder, where make redid only the rounds because only
+the round script had changed (two rounds in 62 minutes, sign-off and own
+checks in 62). Commit b3903d2 holds the one RTL change since the earlier
+sign-off: each channel's read gates and pair OR stand in a module that
+synthesis keeps whole (design review, Floorplan rework, F1). The function,
+ports and pipeline are unchanged. The base's placement predates the channel
+rules that the head's placement stage has (commits c4e4a31 and ebb3159), so
+the head's base flow is not itself signed off. The reduced column gives the
+best attempt, the thirteenth (commits ebb3159 and 5538e21). Records are in
+runs/, under the titles named in the last column.
 
 | target | required | base | reduced | run |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.048 ns | not routed; -6.619 ns at the first global route, before repair | Closure by class, Reduced outline |
-| hold, fast and slow corners | >= 0 | sign-off +0.008 ns (fast) | not routed; +0.085 ns (slow) and +0.042 ns (fast) after the clock tree | Closure by class, Reduced outline |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.003 ns | not routed; -6.619 ns at the first global route, before repair | Closure by class, Reduced outline |
+| hold, fast and slow corners | >= 0 | sign-off +0.031 ns | not routed; +0.085 ns (slow) and +0.042 ns (fast) after the clock tree | Closure by class, Reduced outline |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | same SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
-| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port skew 0.087 ns | not routed | Closure by class |
+| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port skew 0.095 ns (slow) | not routed | Closure by class |
 | latency | <= 8 cycles | 8 (bench_latency_cycles) | same RTL | Closure by class |
 | throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | same RTL | Closure by class |
 | modes | func and shift | both timed at sign-off | not routed | Closure by class |
@@ -41,12 +43,12 @@ Records are in runs/, under the titles named in the last column.
 | die area goal | at most 2,878,388 um2 | 2.8784 mm2 by sign-off's count (goals pass) | 2,754,083 um2 | Closure by class |
 | pin edges | per the requirements | floorplan check passes on the final database | compare-pins passed on placed databases | Reduced outline |
 | layers | signals Metal1..Metal5, no TopMetal2 | signals Metal2..Metal5; TopMetal1 straps; no TopMetal2 shape | not routed | Closure by class |
-| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 99.1 ps; sign-off clocks passes in both modes | not routed | Closure by class |
+| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 86.1 ps; sign-off clocks passes in both modes | not routed | Closure by class |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes | not routed | Closure by class |
-| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC and LVS pass (DRC without density, SRAMs as black boxes) | not routed; 5 overflowed gcells after the global-route repair | Closure by class, Reduced outline |
-| static IR drop | 3% a rail | VDD 0.044%, VSS 0.067% at 64.0 mW | not routed | Closure by class |
-| cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 | planned 46,901 after scan replacement at 24 templates; 57,978 routed without fill and diodes | not routed | Trial synthesis and the template count, Closure by class |
-| cell area, utilization | within 16 points of the start | 799,524 um2 at sign-off, 55.1%; floorplan check passes | 57.6% of the open rows at placement | Closure by class, Reduced outline |
+| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC (3,396 s) and LVS pass (DRC without density, SRAMs as black boxes) | not routed; 5 overflowed gcells after the global-route repair | Closure by class, Reduced outline |
+| static IR drop | 3% a rail | VDD 0.037%, VSS 0.092% at 62.7 mW | not routed | Closure by class |
+| cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 | planned 46,901 after scan replacement at 24 templates; 58,492 placed at sign-off | not routed | Trial synthesis and the template count, Closure by class |
+| cell area, utilization | within 16 points of the start | 799,354 um2 at sign-off, 55.1%; floorplan check passes | 57.6% of the open rows at placement | Closure by class, Reduced outline |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | sign-off coverage and mutants pass | same bench | Closure by class |
 
 ## Test command
@@ -106,15 +108,12 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- The current RTL (commit b3903d2) is not signed off. The base's rebuild ran
-  its stages up to the final one from a clean checkout of b3903d2 and reached
-  setup -0.833 ns and hold -0.120 ns at the final stage, with 796,589 um2 of
-  cells. Its first ECO rounds stopped on two faults of the round script,
-  fixed at commits c218c36 and f9be7e6: an SRAM read-data pin over its
-  capacitance limit got its buffer on the wrong pin, and then the
-  single-size-gate step passed the wrong argument. The rounds and sign-off
-  were then started again at f9be7e6 in the same folder, so they would not be
-  one clean run of one commit either.
+- The base's sign-off is not one clean run of one commit: its stages up to
+  the final one ran at b3903d2 and its ECO rounds and sign-off at f9be7e6 in
+  the same folder, after two faults of the round script had stopped the
+  first rounds. Its setup margin at sign-off is 3 ps.
+- The base has not run past placement with the channel rules of the head's
+  placement stage (CI runs it through placement).
 - The reduced outline has no routed database after fifteen attempts (run
   record Reduced outline). The thirteenth cleared its first global route and
   left 5 overflowed gcells after repair, all in the row of the SRAMs' address
@@ -124,18 +123,15 @@ the IHP SG13G2 kit.
   flow places as the thirteenth attempt did. The estimate before repair is
   -6.6 ns, on single-size gates driving long wires in the matcher. So the reduced outline has no sign-off,
   no hand-off views and no pin comparison of routed databases.
-- The channel rules placed since commit c4e4a31 (read words buffered at the
-  mouths, write-data registers at their pins, stray read-gate cells
-  returned) have run only in the reduced outline past placement. The base ran through placement with them in CI
-  only.
 - Findings F2 to F5 and F9 of the floorplan review and G1 to G7 of the
   review of the channel rules are open (design review).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
 - Release 1.0 is not made: it needs both outlines signed off and `make
-  signoff` at the release commit. `signoff run --release` on the base's
-  signed-off views of commit a18d11d ended `SIGNOFF PASS codling_bhd-base:
-  30 passed`, with the recorded figures compared (record 19 of 19).
+  signoff` at the release commit. `signoff run --release` ran on the base's
+  earlier views (commit a18d11d, `SIGNOFF PASS codling_bhd-base: 30
+  passed`), not on the current ones.
 - Hand-off views of the base are written by `make handoff` and read back by
   `make check-handoff` (11 passed on the views of a18d11d, the largest
   difference between the models and the block 1.0 ps). They are built, not
-  committed, and no chip-level run has read them.
+  committed, and no chip-level run has read them. On the views of the
+  current RTL they were being built when this README was written.
