@@ -134,4 +134,6 @@ the IHP SG13G2 kit.
   `make check-handoff` (11 passed on the views of a18d11d, the largest
   difference between the models and the block 1.0 ps). They are built, not
   committed, and no chip-level run has read them. On the views of the
-  current RTL they were being built when this README was written.
+  current RTL, `make check-handoff` passed 11 of 11, with the largest
+  difference between the models and the block 1.5 ps (trigger-word output
+  delay).
