@@ -17,6 +17,51 @@ by class). ``make handoff`` then wrote the views from that run's final
 database in its own build folder. Hand-off figures are those of ``make
 check-handoff`` on those views, which passed all 11 of its steps.
 
+Those views are of the RTL before each channel's read gates were kept as a
+module of their own. The current RTL's base was signed off later by ``make
+signoff`` (stages from a clean checkout of commit b3903d2, ECO rounds and
+sign-off at f9be7e6; run records, Closure by class, Rebuild of the current
+RTL), and ``make check-handoff`` passed all 11 steps on its views, with the
+largest difference between the models and the block 1.5 ps. The tables
+below have not been written again from those views. The figures that the
+check printed for the current views, as the models give them at the
+functional mode's corners, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (worst pin)
+     - slow
+     - typical
+     - fast
+   * - clock tree arc, rising, min to max
+     - 1.868 to 2.448 ns
+     - 1.219 to 1.674 ns
+     - 0.855 to 1.234 ns
+   * - input port registers' clock latency
+     - 1.987 to 2.146 ns
+     - 1.296 to 1.425 ns
+     - 0.916 to 1.026 ns
+   * - near setup, hold (near_valid, near_data[34])
+     - 1.349, 1.488 ns
+     - 0.662, 0.993 ns
+     - 0.278, 0.728 ns
+   * - far setup, hold (far_valid, far_data[25])
+     - 1.000, 1.448 ns
+     - 0.461, 0.969 ns
+     - 0.165, 0.715 ns
+   * - hit setup, hold (hit_valid, hit_data and hit_config)
+     - 1.956, 1.471 ns
+     - 1.029, 0.965 ns
+     - 0.529, 0.707 ns
+   * - trigger word clock to output, max (trig_data[2])
+     - 2.965 ns
+     - 1.883 ns
+     - 1.280 ns
+
+In the current base's sign-off the static IR drop was 0.037% on VDD and
+0.092% on VSS at 62.7 mW, and the port skew 0.095 ns at the slow corner.
+
 The reduced outline has no routed database yet, so none of its views is
 built. Its outline and pin rules are given here for planning only.
 
