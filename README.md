@@ -62,8 +62,8 @@ lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it took 25 minutes, beside two flow runs,
-and gave `4 passed, 0 failed` (commit 4778200). Outside this workspace the lock check has no
+fresh clone with an empty HOME it took 21 minutes and gave `4 passed,
+0 failed` (commit a173d9c). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
