@@ -260,3 +260,10 @@ because a driver's net keeps its extracted wire after its loads move to the
 new buffer. That costs delay on those paths and is left as it is.
 The setup margin of 3 ps is thin; the estimate of the second round and
 the sign-off's extraction agreed to the picosecond.
+
+``signoff run --release`` on the same views, in a folder of its own, ended
+``SIGNOFF PASS codling_bhd-base: 30 passed``, with the recorded figures
+compared (record 19 of 19) and DRC in 863 s. ``make handoff`` wrote the
+hand-off views from them, and ``make check-handoff`` passed 11 of 11, with
+the largest difference between the models and the block 1.5 ps, on the
+trigger word's output delay.

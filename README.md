@@ -127,9 +127,9 @@ the IHP SG13G2 kit.
   review of the channel rules are open (design review).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
 - Release 1.0 is not made: it needs both outlines signed off and `make
-  signoff` at the release commit. `signoff run --release` ran on the base's
-  earlier views (commit a18d11d, `SIGNOFF PASS codling_bhd-base: 30
-  passed`), not on the current ones.
+  signoff` at the release commit. `signoff run --release` on the current
+  base's signed-off views ended `SIGNOFF PASS codling_bhd-base: 30 passed`,
+  with the recorded figures compared (record 19 of 19; DRC 863 s).
 - Hand-off views of the base are written by `make handoff` and read back by
   `make check-handoff` (11 passed on the views of a18d11d, the largest
   difference between the models and the block 1.0 ps). They are built, not
