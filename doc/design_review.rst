@@ -316,8 +316,10 @@ of those databases. All findings are open.
      - medium
      - The base outline has not been placed with the channel rules; its
        ninth-attempt run used the earlier flow.
-     - Open. Run the base at the commit of the rules.
-     - none yet
+     - Open. A base run at commit b98fdef with the rules cleared both
+       global routes (0 overflow before and after repair); its later
+       stages are not recorded.
+     - base at b98fdef (runs/, Closure by class)
    * - G7
      - low
      - The strips also hold about 2,000 other logic cells (16,885 um2) and

@@ -267,3 +267,36 @@ compared (record 19 of 19) and DRC in 863 s. ``make handoff`` wrote the
 hand-off views from them, and ``make check-handoff`` passed 11 of 11, with
 the largest difference between the models and the block 1.5 ps, on the
 trigger word's output delay.
+
+Base with the channel rules
+---------------------------
+
+``make signoff`` of the base from a clean checkout of commit b98fdef, whose
+placement has the channel rules, 7 threads (``sb16b``), was started after
+the sign-off above and had reached the global-route stage's timing repair
+when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b3903d2 (signed off)
+     - b98fdef
+   * - placed WNS, TNS (slow)
+     - -0.620 ns, -4.666 ns
+     - -0.181 ns, -4.051 ns
+   * - placement's congestion estimate
+     - 202 at 51.8%
+     - 489 at 50.9%
+   * - clock tree, setup and hold (slow)
+     - -1.012 ns, +0.053 ns, 525 hold buffers
+     - -0.054 ns, +0.115 ns, 764 hold buffers
+   * - first global route, estimate before repair (slow)
+     - 0 overflow, -1.550 ns
+     - 0 overflow, -3.686 ns, 80 slew and 43 capacitance violations
+   * - repair_design, route after it
+     - 61 buffers, 0 overflow
+     - 110 buffers, 0 overflow
+
+The write-data registers at their pins add about 240 hold buffers (design
+review, Channel rules, G2). The run's later stages are not in this record.

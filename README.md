@@ -112,8 +112,10 @@ the IHP SG13G2 kit.
   the final one ran at b3903d2 and its ECO rounds and sign-off at f9be7e6 in
   the same folder, after two faults of the round script had stopped the
   first rounds. Its setup margin at sign-off is 3 ps.
-- The base has not run past placement with the channel rules of the head's
-  placement stage (CI runs it through placement).
+- The base has not been signed off with the channel rules of the head's
+  placement stage. A run of commit b98fdef cleared both global routes
+  (0 overflow before and after repair, -3.686 ns before repair); its later
+  stages are not recorded (run record Closure by class).
 - The reduced outline has no routed database after fifteen attempts (run
   record Reduced outline). The thirteenth cleared its first global route and
   left 5 overflowed gcells after repair, all in the row of the SRAMs' address
