@@ -20,36 +20,6 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
-# CHANNEL KEEP-OUTS
-# No cell stands in a channel's keep-out, so Metal2 keeps no tracks there for pin access. The reduced outline's
-# route after repair left 5 overflowed gcells, 3 of them vertical in the channels at one track short (thirteenth
-# attempt, run record Reduced outline). A keep-out of 41 um gains about 30 Metal2 tracks at 0.1.
-# The notch's blockage lies above the array and is left as it is.
-set array_top 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set array_top [expr {max($array_top, [[$inst getBBox] yMax])}]
-    }
-}
-set keepouts 0
-foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMax] > $array_top} {
-        continue
-    }
-    set dbu [[ord::get_db_block] getDefUnits]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    set y1 [expr {[$box yMax] / double($dbu)}]
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer Metal2 -adjustment 0.1
-    puts [format "channel keep-out x %.2f .. %.2f, y %.2f .. %.2f: Metal2 adjustment 0.1" $x0 $x1 $y0 $y1]
-    incr keepouts
-}
-if {$keepouts != 4} {
-    error "expected the 4 channel keep-outs, found $keepouts blockages"
-}
-
 # A route on TopMetal1 counts as overflow, so that no signal is ever left there.
 proc route_overflow {log} {
     set top_demand ""
