@@ -210,6 +210,7 @@ repair_timing -setup
 # leaves most of them in heaps at the foot of the channels, hundreds of microns from pins spread over the
 # 784 um edge, and their wires filled the channels. Each goes beside its own pin before legalization.
 set tie_moved 0
+set tie_cells {}
 set tie_clearance [expr {round(($macro_halo + 1.0) * [[ord::get_db_block] getDefUnits])}]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -234,6 +235,7 @@ foreach inst [[ord::get_db_block] getInsts] {
                 set x [expr {[$edge xMax] + $tie_clearance}]
             }
             $inst setLocation $x $y
+            lappend tie_cells $inst
             incr tie_moved
             break
         }
@@ -245,6 +247,16 @@ puts "tie cells moved beside their SRAM pins: $tie_moved"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# TIE CELLS HELD
+# The clock-tree stage's hold buffers at the SRAM data inputs, legalized among the tie cells, pushed 607 of them
+# more than 10 um from their pins, and in the narrow pin strips that is mostly along the channel: 42 tie nets
+# crossed channel 1's busiest row cut (design review, Channel rules, G2). Each tie cell is held where this stage
+# legalized it, and later legalizations place new cells around it.
+foreach inst $tie_cells {
+    $inst setPlacementStatus FIRM
+}
+puts "tie cells held beside their SRAM pins: [llength $tie_cells]"
 
 # SUPPLY PINS
 # Port buffers and repair buffers arrive without supply connections.
