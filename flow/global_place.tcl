@@ -258,6 +258,25 @@ foreach inst $tie_cells {
 }
 puts "tie cells held beside their SRAM pins: [llength $tie_cells]"
 
+# KEEP-OUTS RELEASED
+# The keep-outs keep the global placer's logic out of the channels. The later stages add hold, clock and repair
+# buffers beside the SRAM pins, in pin strips that placement leaves about 70% full. In the reduced outline the
+# global-route stage's legalization of 335 repair buffers then failed in the default window, and the wider one
+# moved cells by up to 476 um, 29,293 um in all, after which the route had 953 overflowed gcells (run record
+# Reduced outline, sixteenth attempt). Once this stage has legalized, the keep-outs turn soft: the legalizer
+# ignores a soft blockage, so later cells find sites in their own channel, beside the strip.
+set released 0
+foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMax] < $array_top} {
+        $blockage setSoft 1
+        incr released
+    }
+}
+if {$released != 4} {
+    error "expected 4 channel keep-outs to release, found $released"
+}
+puts "channel keep-outs made soft for later legalization: $released"
+
 # SUPPLY PINS
 # Port buffers and repair buffers arrive without supply connections.
 global_connect
