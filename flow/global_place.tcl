@@ -268,7 +268,7 @@ puts "tie cells held beside their SRAM pins: [llength $tie_cells]"
 set released 0
 foreach blockage [$block getBlockages] {
     if {[[$blockage getBBox] yMax] < $array_top} {
-        $blockage setSoft 1
+        $blockage setSoft
         incr released
     }
 }
