@@ -825,3 +825,52 @@ What is left for the next attempt:
   tie cells off their pins (design review, Channel rules, G2).
 - The address and controls still cross channels (G4). Neither placement of
   their drivers tried here helped.
+
+Sixteenth attempt: Metal2 freed in the channel keep-outs
+--------------------------------------------------------
+
+Commit 5026dbf gave Metal2 a reserve of 0.1 instead of 0.45 in the four
+channel keep-outs, where no cell needs pin access, for the three overflowed
+gcells of the thirteenth attempt that were one vertical track short in the
+channels. The route stage ran from the thirteenth attempt's clock-tree
+database, whose inputs are unchanged, 8 threads (``sb16r``). The first route
+cleared again (0 overflow at 51.86%; estimate -7.360 ns, 262 slew and 111
+capacitance violations). repair_design inserted 335 buffers in 224 nets, and
+their legalization failed in the default window::
+
+   Total Placement Failures:         36
+   [ERROR DPL-0036] Detailed placement failed.
+   legalization failed within the default window (DPL-0036); again within 2000 sites and 400 rows
+   total displacement      29293.4 u
+   max displacement          476.0 u
+
+The route after repair then stopped with 953 overflowed gcells at 57.54%
+(Metal4 858, Metal2 84, Metal5 11), 764 of them vertical over the SRAMs,
+where no vertical track exists, and 184 in the channels below the mouths.
+The thirteenth attempt's legalization of 313 buffers had passed in the
+default window with 7,335 um in all. The cells that found no site in the
+default window were repair buffers (``load_slew*``) and write-data
+registers, in pin strips that placement leaves about 70% full: moved out of
+their strips by up to 476 um, their nets crossed the SRAMs. The keep-out
+adjustment was taken out again (commit 4c43b54), since the failure is in the
+legalization that follows repair and not in the channels' capacity.
+
+Seventeenth attempt: tie cells held at their pins
+-------------------------------------------------
+
+Commit c93c5f4 (on 5026dbf) holds each tie cell FIRM where the placement
+stage legalized it beside its SRAM pin, because the clock-tree stage's hold
+buffers had pushed 607 of them more than 10 um away, mostly along the
+channel (design review, Channel rules, G2). From the floorplan databases,
+4 threads (``sb17r``). All 1,655 tie cells were held, and the clock-tree
+stage legalized its 658 hold buffers at the first try (setup -1.601 ns,
+hold +0.103 ns at the slow corner). The first route cleared (0 overflow at
+51.46%), with the estimate before repair at -5.397 ns, 1.2 ns better than
+the thirteenth attempt. repair_design inserted 372 buffers, and legalization
+failed again in the default window (35 cells); the wider window moved cells
+by 46,432 um in all and up to 506 um. The route after repair stopped with
+677 overflowed gcells (GRT-0230), 550 of them vertical over the SRAMs.
+
+Both attempts failed in the same step: the global-route stage's repair puts
+buffers on SRAM pin nets inside full pin strips, and the legalizer finds
+them no site there.
