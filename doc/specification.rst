@@ -339,7 +339,11 @@ which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
   about 135 um. Rows stay open in a 25 um strip along each pin edge, for the
   read-data gates and the tie cells beside the SRAM pins, and across the top
   80 um of each channel, its mouth. The middle of each channel below the mouth
-  is a placement keep-out and carries only routing.
+  is a keep-out for global placement and carries routing. Once placement has
+  legalized, the keep-out turns soft, so that the hold, clock and repair
+  buffers of later stages find sites in their own channel beside the full
+  strips instead of hundreds of microns away over the SRAMs. Each tie cell
+  is held where placement put it beside its SRAM pin.
 - Channels keep their own nets. A net between two channels can only cross the
   array on Metal5 over the SRAMs, where no vertical track exists. Each
   channel's read gates and pair OR therefore stand in a module that synthesis

@@ -874,3 +874,60 @@ by 46,432 um in all and up to 506 um. The route after repair stopped with
 Both attempts failed in the same step: the global-route stage's repair puts
 buffers on SRAM pin nets inside full pin strips, and the legalizer finds
 them no site there.
+
+Eighteenth attempt: keep-outs soft after placement, tie cells held
+------------------------------------------------------------------
+
+Commit 7c585a0 holds the tie cells as the seventeenth attempt did and, once
+the placement stage has legalized, turns the four channel keep-outs into
+soft blockages, which the legalizer ignores, so that the hold, clock and
+repair buffers of later stages find sites in their own channel beside the
+full strips. The global-route stage is back without the keep-out
+adjustment. ``make OUTLINE=reduced signoff`` at 7c585a0, 8 threads
+(``sb18r``); the folder started with the thirteenth attempt's databases up
+to the power grid, whose inputs are unchanged (make redid placement and
+every later stage). Placement matched the thirteenth attempt's (-0.341 ns,
+TNS -5.456 ns, 153 read-gate cells returned).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - thirteenth
+     - eighteenth
+   * - clock tree: hold buffers, legalization
+     - 655, first try
+     - 674, first try, largest move 33.1 um
+   * - clock tree, setup and hold (slow)
+     - -1.239 ns, +0.085 ns
+     - -1.018 ns, +0.062 ns (fast +0.035 ns)
+   * - first global route
+     - 0 overflow at 50.97%, about 35 extra iterations
+     - 0 overflow at 48.97%
+   * - estimate before repair (slow)
+     - -6.619 ns, 266 slew and 109 capacitance violations
+     - -4.674 ns, 193 slew and 75 capacitance violations
+   * - repair_design, legalization
+     - 313 buffers, 7,335 um in all
+     - 175 buffers in 148 nets, default window, 9,942 um in all, largest
+       move 210.7 um
+   * - route after repair
+     - 5 overflow at 55.69% (GRT-0230)
+     - **0 overflow at 48.73%**
+   * - end of the global-route stage (slow; fast hold)
+     - not reached
+     - setup -3.282 ns, TNS -51.698 ns; hold -0.186 ns (slow) and
+       -0.255 ns (fast); 50 slew and 26 capacitance violations
+
+The reduced outline has cleared both global routes for the first time. The
+band's demand after repair, by layer: Metal2 72.8%, Metal3 63.9%, Metal4
+56.6%, Metal5 32.4% (the whole core; the band alone was not split out).
+
+The stage's worst path is the class that the ECO round buffers: from
+``u_pair.lane_angle[51]`` an ``sg13g2_a221oi_1``, which has no larger size,
+takes 4.93 ns into a long wire on its way to
+``u_matcher.template_accumulator[3]`` (-3.28 ns); the next ones are of the
+same kind (-2.95 and -2.13 ns). Detailed routing therefore started at
+-3.282 ns, which is further from met than the rule for starting detailed
+routing asks; the base's runs started it at -1.2 to -1.8 ns. Buffering such
+gates already in the global-route stage is the next step for the flow.
