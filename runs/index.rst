@@ -394,3 +394,27 @@ corner (hold).
      - 2,746 at placement; 234 at the first route
      - not routed
      - 57.6%
+   * - reduced, sixteenth attempt: Metal2 freed in the channel keep-outs, commit 5026dbf (reduced_outline)
+     - global route after repair, 953 overflow (GRT-0230); legalization after repair failed in the default window
+     - -7.360 (first global route, before repair)
+     - -504.394
+     - -0.305 (slow, before repair)
+     - 1,433 at placement; 0 at the first route, 953 after repair
+     - not routed
+     - 57.6%
+   * - reduced, seventeenth attempt: tie cells held at their pins, commit c93c5f4 (reduced_outline)
+     - global route after repair, 677 overflow (GRT-0230); legalization after repair failed in the default window
+     - -5.397 (first global route, before repair)
+     - -465.936
+     - -0.087 (slow, before repair)
+     - not read at placement; 0 at the first route, 677 after repair
+     - not routed
+     - 57.6%
+   * - reduced, eighteenth attempt: keep-outs soft after placement, tie cells held, commit 7c585a0 (reduced_outline)
+     - both global routes cleared; detailed route started
+     - -3.282 (end of the global-route stage; -4.674 before repair)
+     - -51.698
+     - -0.255 (fast, end of the global-route stage)
+     - 1,433 at placement; 0 at the first route, 0 after repair
+     - in progress
+     - 57.6% at placement
