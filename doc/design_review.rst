@@ -251,7 +251,8 @@ their pins, stray read-gate cells returned) were read against the
 requirements by a reviewer who had no part in them, with the thirteenth
 attempt's placement and clock tree of the reduced outline and the ninth
 attempt's base at hand. Figures come from odb and OpenSTA scripts on copies
-of those databases. All findings are open.
+of those databases. All findings were open when they were made; the table gives their state
+now.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +284,12 @@ of those databases. All findings are open.
        tree stage's legalization pushes tie cells off their pins: 607 of
        1,655 tie connections reach over 10 um (79 at placement), the
        farthest 166.5 um.
-     - Open. Put the hold delay in at placement, or place the tie cells
-       again after hold repair.
-     - thirteenth attempt, 4_2_cts
+     - Fixed in part. Each tie cell is held where placement legalized it
+       (commit 07869f1), and the channel keep-outs turn soft once placement
+       has legalized (commit 7c585a0), so that the hold buffers find sites
+       beside the strips. The hold buffers themselves remain (674 in the
+       eighteenth attempt).
+     - eighteenth attempt of the reduced outline, 4_2_cts and 5_1_grt
    * - G3
      - medium
      - The write-data registers' enable from ``average_valid`` fans out
