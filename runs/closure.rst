@@ -299,4 +299,55 @@ when this record was written:
      - 110 buffers, 0 overflow
 
 The write-data registers at their pins add about 240 hold buffers (design
-review, Channel rules, G2). The run's later stages are not in this record.
+review, Channel rules, G2).
+
+The run was stopped by the end of a working session during its detailed
+route, and ``make signoff`` was started again in the same folder at the same
+commit and thread count, where make went on from the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - b98fdef
+   * - end of the global-route stage (slow; fast hold)
+     - setup -1.806 ns, TNS -22.120 ns; hold -0.053 ns
+   * - detailed route
+     - 0 router and 0 antenna violations
+   * - final stage, before the ECO rounds
+     - setup -1.515 ns, TNS -12.196 ns; hold -0.052 ns (slow) and
+       -0.063 ns (fast); 18 slew and 11 capacitance violations;
+       58,020 cells, 796,364 um2
+   * - first ECO round
+     - 34 drivers resized, 23 single-size gates buffered, repair estimate
+       -0.998 ns; 957 nets to route again; stopped
+
+The final stage's worst path is again a single-size gate on a long wire: an
+``sg13g2_nand3_1`` takes 3.78 ns on the way from ``u_pair.lane_angle[50]``
+to ``u_matcher.template_accumulator[16]`` at the global-route stage. The
+first ECO round's detailed route started at 37,346 violations and was still
+at 1,480 after eight iterations and about two hours, against 1,175 at its
+first iteration in the signed-off base's last round (42 nets). It was
+stopped there, because neither the rounds nor sign-off could end within
+the session, so this run has no sign-off.
+
+A run of the base at commit b6bdc0f, whose flow has the held tie cells and
+the soft keep-outs of the reduced outline's eighteenth attempt, 4 threads
+(``sb19b``), was stopped after its global-route stage to give the reduced
+outline's runs the cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b6bdc0f
+   * - placed WNS, TNS (slow)
+     - -0.181 ns, -4.051 ns
+   * - clock tree, setup and hold (slow)
+     - +0.023 ns, +0.067 ns (fast +0.038 ns), 719 hold buffers
+   * - first global route, estimate before repair (slow)
+     - 0 overflow at 44.24%, -2.942 ns
+   * - repair_design, route after it
+     - 110 buffers, 5,434 um moved; 0 overflow at 44.26%
+   * - end of the global-route stage (slow; fast hold)
+     - setup -2.301 ns, TNS -24.927 ns; hold -0.159 ns (fast)

@@ -931,3 +931,40 @@ same kind (-2.95 and -2.13 ns). Detailed routing therefore started at
 -3.282 ns, which is further from met than the rule for starting detailed
 routing asks; the base's runs started it at -1.2 to -1.8 ns. Buffering such
 gates already in the global-route stage is the next step for the flow.
+
+The eighteenth attempt went on to the first routed database of the reduced
+outline. Its detailed route (11:23 to 13:27, 8 threads, beside the base's
+runs) ended with 0 router violations; 32 antenna violations were repaired
+with diodes in one round, and the route after it left 0 router and 0
+antenna violations (4.79 m of wire). The final stage before the ECO rounds,
+with its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - reduced, final stage before the ECO rounds
+   * - setup (slow)
+     - -2.750 ns, TNS -31.493 ns
+   * - hold
+     - -0.146 ns (slow), -0.147 ns (fast)
+   * - register clock arrival spread
+     - 0.506 ns (slow), 0.297 ns (fast)
+   * - slew, capacitance, fanout (flow's count)
+     - 59, 25, 16
+   * - cells and area
+     - 58,172 cells without fill and diodes, 797,387 um2
+
+``make compare-pins`` on the two routed databases (the base's
+``5_2_route.odb`` of commit b98fdef and this one) passes: every west, north,
+notch and east pin unchanged, and the 35 south pins in the same order,
+raised by 64.26 um (excerpt in runs/pin_comparison_routed.txt). The layout
+picture of the routed database (cells and macros only, scripts/layout_picture.tcl):
+
+.. image:: reduced_routed_layout.png
+   :width: 600
+
+The ECO rounds of ``make OUTLINE=reduced signoff`` started from this final
+stage; whether they converge is not in this record. The same final stage
+was copied to its own folder (``red_pre``) for a sign-off run and the
+hand-off views of the reduced outline's best routed database so far.
