@@ -968,3 +968,52 @@ The ECO rounds of ``make OUTLINE=reduced signoff`` started from this final
 stage; whether they converge is not in this record. The same final stage
 was copied to its own folder (``red_pre``) for a sign-off run and the
 hand-off views of the reduced outline's best routed database so far.
+
+A full ``signoff run`` of that final stage (``red_pre``, 4 threads, no
+record written) ended::
+
+   SIGNOFF FAIL codling_bhd-reduced (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -2.7504 ns (55 of 8,851 endpoints, TNS -31.49 ns) from
+       ``u_pair.lane_angle[51]`` to ``u_matcher.template_accumulator[3]``;
+       hold -0.14796 ns (typical), -0.14671 ns (fast, 22 endpoints) from
+       ``u_occupancy.pair_data[132]`` to bank 4's ``A_DIN[4]``
+   * - electrical
+     - 59 slew and 25 capacitance pins over at the slow corner; worst slew
+       5.865 ns at the input of the gate after the ``sg13g2_a221oi_1``,
+       worst load 537.6 fF on ``fanout28292``
+   * - clocks
+     - 2 of 4,111 clock pins over 150 ps at the typical corner, 284.52 ps
+       at ``u_occupancy.stage_address[5]``
+   * - record
+     - no row for the reduced outline in runs/signoff.csv, since the run
+       was made without ``--record``
+   * - DRC, LVS, IR, routing, antenna, power, parasitics, exceptions, sdc,
+       constrained, goals and the rest
+     - pass; DRC 2,383 s without density and with the SRAMs as black
+       boxes; static IR drop 0.06% on VDD and 0.05% on VSS; 64.2 mW
+
+``make OUTLINE=reduced handoff`` wrote the hand-off views from the same
+database, and ``make OUTLINE=reduced check-handoff`` passed 11 of 11 on
+them, with the largest model-against-block difference 1.1 ps (output delay
+of ``trig_data[13]``). They are the views of an unsigned database.
+
+The first ECO round of ``make OUTLINE=reduced signoff`` resized drivers,
+buffered 40 single-size gates (its repair estimate was -2.151 ns, which
+still counts the old extracted wire on each buffered net) and marked 1,054
+nets to route again. Its detailed route then stopped before routing::
+
+   [ERROR DRT-0218] Guide is not connected to design for net far_data[9]
+   Error: 7_eco.tcl, 344 DRT-0218
+
+The router named 36 nets. Of eight that were read on the database, one
+carries antenna diodes; the others, input ports ``far_data[*]`` and repair
+nets among them, carry none and were not among the round's changes as far
+as read. The cause is not found, and the base's rounds never met this
+error. The reduced outline therefore has no ECO round and no sign-off.

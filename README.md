@@ -7,7 +7,7 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline is signed off on the current RTL by `make signoff`: `SIGNOFF PASS` in 29 checks, with setup +0.003 ns and hold +0.031 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. Its stages up to the final one ran from a clean checkout of commit b3903d2, and its ECO rounds, sign-off and own checks at commit f9be7e6 in the same folder, so it is not one clean run of one commit. The reduced outline is not routed and not signed off.** After fifteen attempts its best, the thirteenth, cleared the first global route and left 5 overflowed gcells after the repair that follows it, against 970 in the fourth (run record Reduced outline). Release 1.0 is not made, because it needs both outlines signed off.
+**Status: the base outline is signed off on the current RTL by `make signoff`: `SIGNOFF PASS` in 29 checks, with setup +0.003 ns and hold +0.031 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. Its stages up to the final one ran from a clean checkout of commit b3903d2, and its ECO rounds, sign-off and own checks at commit f9be7e6 in the same folder, so it is not one clean run of one commit. The reduced outline is routed for the first time but not signed off.** Its eighteenth attempt (commit 7c585a0) cleared both global routes and detailed routing with 0 router and 0 antenna violations; before the ECO rounds it misses setup by 2.750 ns and hold by 0.147 ns, and a full `signoff run` of that database ended `SIGNOFF FAIL` with 26 checks passed (DRC, LVS, IR, routing and antennas among them) and slack, clocks and electrical failed. Its first ECO round stopped in the router (DRT-0218) (run record Reduced outline). Release 1.0 is not made, because it needs both outlines signed off.
 
 ![Routed layout, base outline, signed off on the current RTL: SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
@@ -26,29 +26,34 @@ synthesis keeps whole (design review, Floorplan rework, F1). The function,
 ports and pipeline are unchanged. The base's placement predates the channel
 rules that the head's placement stage has (commits c4e4a31 and ebb3159), so
 the head's base flow is not itself signed off. The reduced column gives the
-best attempt, the thirteenth (commits ebb3159 and 5538e21). Records are in
-runs/, under the titles named in the last column.
+eighteenth attempt, ``make OUTLINE=reduced signoff`` at commit 7c585a0 with
+8 threads, read at its final stage before the ECO rounds, and a full
+`signoff run` of that database in a folder of its own (``red_pre``, no
+record written). That run's folder started with the thirteenth attempt's
+databases up to the power grid, whose inputs are unchanged, so it is not a
+clean run either. Records are in runs/, under the titles named in the last
+column.
 
 | target | required | base | reduced | run |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.003 ns | not routed; -6.619 ns at the first global route, before repair | Closure by class, Reduced outline |
-| hold, fast and slow corners | >= 0 | sign-off +0.031 ns | not routed; +0.085 ns (slow) and +0.042 ns (fast) after the clock tree | Closure by class, Reduced outline |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.003 ns | -2.750 ns at sign-off before the ECO rounds (55 endpoints, TNS -31.49 ns), on a single-size gate driving a long wire | Closure by class, Reduced outline |
+| hold, fast and slow corners | >= 0 | sign-off +0.031 ns | -0.147 ns before the ECO rounds (22 endpoints at the fast corner), at SRAM data inputs | Closure by class, Reduced outline |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | same SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
-| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port skew 0.095 ns (slow) | not routed | Closure by class |
+| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port skew 0.095 ns (slow) | sign-off sdc, constrained and exceptions pass before the ECO rounds | Closure by class, Reduced outline |
 | latency | <= 8 cycles | 8 (bench_latency_cycles) | same RTL | Closure by class |
 | throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | same RTL | Closure by class |
-| modes | func and shift | both timed at sign-off | not routed | Closure by class |
-| full scan, clock gating | every flop, 8 chains | 4,111 scan flip-flops, 4,109 of them in 8 chains (the two reset synchronizer stages stay out); scan shift passes on the routed netlist; 24 template clock gates | not routed | Closure by class |
+| modes | func and shift | both timed at sign-off | both timed at sign-off before the ECO rounds | Closure by class, Reduced outline |
+| full scan, clock gating | every flop, 8 chains | 4,111 scan flip-flops, 4,109 of them in 8 chains (the two reset synchronizer stages stay out); scan shift passes on the routed netlist; 24 template clock gates | same netlist; scan shift not run on the routed netlist | Closure by class |
 | outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, 2.878 mm2; 44.0% of the scan netlist | strip of 64.26 um removed, 2.754 mm2, 48.0% | Outline, Reduced outline |
 | die area goal | at most 2,878,388 um2 | 2.8784 mm2 by sign-off's count (goals pass) | 2,754,083 um2 | Closure by class |
-| pin edges | per the requirements | floorplan check passes on the final database | compare-pins passed on placed databases | Reduced outline |
-| layers | signals Metal1..Metal5, no TopMetal2 | signals Metal2..Metal5; TopMetal1 straps; no TopMetal2 shape | not routed | Closure by class |
-| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 86.1 ps; sign-off clocks passes in both modes | not routed | Closure by class |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes | not routed | Closure by class |
-| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC (3,396 s) and LVS pass (DRC without density, SRAMs as black boxes) | not routed; 5 overflowed gcells after the global-route repair | Closure by class, Reduced outline |
-| static IR drop | 3% a rail | VDD 0.037%, VSS 0.092% at 62.7 mW | not routed | Closure by class |
-| cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 | planned 46,901 after scan replacement at 24 templates; 58,492 placed at sign-off | not routed | Trial synthesis and the template count, Closure by class |
-| cell area, utilization | within 16 points of the start | 799,354 um2 at sign-off, 55.1%; floorplan check passes | 57.6% of the open rows at placement | Closure by class, Reduced outline |
+| pin edges | per the requirements | floorplan check passes on the final database | compare-pins passes on the routed databases and on the LEF abstracts of both outlines | Reduced outline, runs/pin_comparison_routed.txt |
+| layers | signals Metal1..Metal5, no TopMetal2 | signals Metal2..Metal5; TopMetal1 straps; no TopMetal2 shape | signals Metal2..Metal5 (sign-off routing passes); the own TopMetal2 script was not run on it | Closure by class, Reduced outline |
+| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 86.1 ps; sign-off clocks passes in both modes | 2 of 4,111 clock pins over, 284.5 ps at `u_occupancy.stage_address[5]` (sign-off clocks fails) | Closure by class, Reduced outline |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes | sign-off electrical fails: 59 slew and 25 capacitance pins over at the slow corner | Closure by class, Reduced outline |
+| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC (3,396 s) and LVS pass (DRC without density, SRAMs as black boxes) | 0 router and 0 antenna violations; sign-off routing, antenna, DRC (2,383 s, without density) and LVS pass | Closure by class, Reduced outline |
+| static IR drop | 3% a rail | VDD 0.037%, VSS 0.092% at 62.7 mW | VDD 0.06%, VSS 0.05% (sign-off ir passes) before the ECO rounds | Closure by class, Reduced outline |
+| cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 | planned 46,901 after scan replacement at 24 templates; 58,492 placed at sign-off | 58,172 at the final stage before the ECO rounds | Trial synthesis and the template count, Reduced outline |
+| cell area, utilization | within 16 points of the start | 799,354 um2 at sign-off, 55.1%; floorplan check passes | 797,387 um2 before the ECO rounds, about 60.1% (the base's core less the strip); floorplan check not run on it | Closure by class, Reduced outline |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | sign-off coverage and mutants pass | same bench | Closure by class |
 
 ## Test command
@@ -62,8 +67,8 @@ lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it took 21 minutes and gave `4 passed,
-0 failed` (commit a173d9c). Outside this workspace the lock check has no
+fresh clone with an empty HOME it took 20 minutes and gave `4 passed,
+0 failed` (commit 9a7e83b). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -112,30 +117,45 @@ the IHP SG13G2 kit.
   the final one ran at b3903d2 and its ECO rounds and sign-off at f9be7e6 in
   the same folder, after two faults of the round script had stopped the
   first rounds. Its setup margin at sign-off is 3 ps.
-- The base has not been signed off with the channel rules of the head's
-  placement stage. A run of commit b98fdef cleared both global routes
-  (0 overflow before and after repair, -3.686 ns before repair); its later
-  stages are not recorded (run record Closure by class).
-- The reduced outline has no routed database after fifteen attempts (run
-  record Reduced outline). The thirteenth cleared its first global route and
-  left 5 overflowed gcells after repair, all in the row of the SRAMs' address
-  and control pins. The fourteenth placed those pins' drivers at the pins and
-  left 464 after repair; the fifteenth put them at the top of their mouths,
-  and its first route failed with 234. That step was taken out again, so the
-  flow places as the thirteenth attempt did. The estimate before repair is
-  -6.6 ns, on single-size gates driving long wires in the matcher. So the reduced outline has no sign-off,
-  no hand-off views and no pin comparison of routed databases.
-- Findings F2 to F5 and F9 of the floorplan review and G1 to G7 of the
-  review of the channel rules are open (design review).
+- The base has not been signed off with the head's placement stage. A run
+  of commit b98fdef (channel rules) reached its final stage at -1.515 ns
+  setup; its first ECO round's detailed route was still at 1,480 violations
+  after about two hours and was stopped. A run of commit b6bdc0f (the
+  head's flow: tie cells held, keep-outs soft after placement) ended its
+  clock tree at +0.023 ns and its global-route stage at -2.301 ns, and was
+  stopped there to give the reduced outline the cores (run record Closure
+  by class).
+- The reduced outline is routed but not signed off (signoff/pending, run
+  record Reduced outline). Its eighteenth attempt's final stage before the
+  ECO rounds fails sign-off slack (setup -2.750 ns on single-size gates
+  driving long wires in the matcher; hold -0.147 ns at SRAM data inputs),
+  electrical (59 slew and 25 capacitance pins at the slow corner) and
+  clocks (2 clock pins at 284.5 ps). Its first ECO round stopped before
+  routing with DRT-0218 (Guide is not connected to design) on 36 nets, most
+  of them untouched by the round (input ports `far_data[*]`, a template's
+  gated clock); the cause is not found. Detailed routing of that attempt
+  started at -3.282 ns, further from met than the flow's rule for starting
+  it asks.
+- Hand-off views of the reduced outline come from that unsigned final
+  stage: `make OUTLINE=reduced handoff` wrote them and `make check-handoff`
+  passed 11 of 11 on them (largest model-against-block difference 1.1 ps,
+  trigger-word output delay; the models' single clock-to-output arc is up to
+  20.2 ps later than the block's early clock to output at `scan_out[7]`,
+  which the check shows and does not hold to its limit). They are not
+  signed-off views.
+- The ECO rounds' detailed route took about two hours in a round of 957
+  nets on the base with the channel rules, against about 30 minutes a round
+  on the signed-off base; the cause is not found.
+- Findings F2 to F5 and F9 of the floorplan review and G1 and G3 to G7 of
+  the review of the channel rules are open; G2 is fixed in part (design
+  review).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
 - Release 1.0 is not made: it needs both outlines signed off and `make
   signoff` at the release commit. `signoff run --release` on the current
   base's signed-off views ended `SIGNOFF PASS codling_bhd-base: 30 passed`,
   with the recorded figures compared (record 19 of 19; DRC 863 s).
 - Hand-off views of the base are written by `make handoff` and read back by
-  `make check-handoff` (11 passed on the views of a18d11d, the largest
-  difference between the models and the block 1.0 ps). They are built, not
-  committed, and no chip-level run has read them. On the views of the
-  current RTL, `make check-handoff` passed 11 of 11, with the largest
-  difference between the models and the block 1.5 ps (trigger-word output
-  delay).
+  `make check-handoff`. On the views of the signed-off base, `make
+  check-handoff` passed 11 of 11, with the largest difference between the
+  models and the block 1.5 ps (trigger-word output delay). They are built,
+  not committed, and no chip-level run has read them.
