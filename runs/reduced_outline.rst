@@ -1014,6 +1014,5 @@ nets to route again. Its detailed route then stopped before routing::
 
 The router named 36 nets. Of eight that were read on the database, one
 carries antenna diodes; the others, input ports ``far_data[*]`` and repair
-nets among them, carry none and were not among the round's changes as far
-as read. The cause is not found, and the base's rounds never met this
-error. The reduced outline therefore has no ECO round and no sign-off.
+nets among them, carry none. Whether the round changed those nets was not
+read. The cause is not found, and the base's rounds never met this error. The reduced outline therefore has no ECO round and no sign-off.

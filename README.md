@@ -131,9 +131,9 @@ the IHP SG13G2 kit.
   driving long wires in the matcher; hold -0.147 ns at SRAM data inputs),
   electrical (59 slew and 25 capacitance pins at the slow corner) and
   clocks (2 clock pins at 284.5 ps). Its first ECO round stopped before
-  routing with DRT-0218 (Guide is not connected to design) on 36 nets, most
-  of them untouched by the round (input ports `far_data[*]`, a template's
-  gated clock); the cause is not found. Detailed routing of that attempt
+  routing with DRT-0218 (Guide is not connected to design) on 36 nets
+  (input ports `far_data[*]`, a template's gated clock and repair nets
+  among them); the cause is not found. Detailed routing of that attempt
   started at -3.282 ns, further from met than the flow's rule for starting
   it asks.
 - Hand-off views of the reduced outline come from that unsigned final
