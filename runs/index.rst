@@ -411,10 +411,34 @@ corner (hold).
      - not routed
      - 57.6%
    * - reduced, eighteenth attempt: keep-outs soft after placement, tie cells held, commit 7c585a0 (reduced_outline)
-     - both global routes cleared; detailed route started
-     - -3.282 (end of the global-route stage; -4.674 before repair)
-     - -51.698
-     - -0.255 (fast, end of the global-route stage)
+     - final stage; first ECO round stopped on DRT-0218
+     - -2.750 (final stage; -3.282 at the end of the global-route stage, -4.674 before repair)
+     - -31.493
+     - -0.147 (fast, final stage)
      - 1,433 at placement; 0 at the first route, 0 after repair
-     - in progress
-     - 57.6% at placement
+     - 0 router, 0 antenna; sign-off DRC passes
+     - 797,387 um2, about 60.1%
+   * - reduced, sign-off run of the eighteenth attempt's final stage (reduced_outline)
+     - SIGNOFF FAIL, 26 passed; slack, clocks, electrical, record fail
+     - -2.7504
+     - -31.49
+     - -0.14796 (typical)
+     - not read
+     - DRC (2,383 s) and LVS pass
+     - 798,400 um2 (sign-off's count)
+   * - base, channel rules, commit b98fdef, resumed in its folder after a session's end (closure)
+     - first ECO round, stopped in its detailed route
+     - -1.515 (final stage)
+     - -12.196
+     - -0.063 (fast, final stage)
+     - 489 at placement; 0 at both routes
+     - 0 router, 0 antenna at the final stage
+     - 796,364 um2
+   * - base, head's flow (tie cells held, keep-outs soft), commit b6bdc0f (closure)
+     - global-route stage; stopped, then resumed at the detailed route
+     - -2.301 (end of the global-route stage)
+     - -24.927
+     - -0.159 (fast, end of the global-route stage)
+     - 0 at both routes
+     - not routed when recorded
+     - 51.9% of the open rows at placement
