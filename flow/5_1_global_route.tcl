@@ -71,6 +71,21 @@ if {$overflow > 0} {
 # reduced outline's repair inserted 247 buffers, legalization then moved cells by 62,438 um in all, and the
 # incremental route of every moved net ran 68 minutes without output. The whole design is routed again instead.
 repair_design -slew_margin 10 -cap_margin 10
+
+# SETUP AT SINGLE-SIZE GATES
+# The worst paths of the first route's estimate run through gates that come in one size only, driving long wires:
+# an sg13g2_a221oi_1 took 4.93 ns in the reduced outline and an sg13g2_nand3_1 3.78 ns in the base, and repair
+# could not size them. The ECO round buffered them after routing. Here each gets its buffer before the full
+# route below, so that the route, timing repair and detailed routing see it.
+source $flow_dir/single_size.tcl
+init_slew_buffers grt
+if {[sta::worst_slack -max -corner slow] < 0} {
+    set single_size [single_size_drivers]
+    foreach output $single_size {
+        buffer_driver $output
+    }
+    puts "single-size drivers buffered before the full route: [llength $single_size]"
+}
 legalize
 utl::teeStringBegin
 global_route -congestion_iterations 200 -allow_congestion -verbose \

@@ -145,59 +145,8 @@ proc near_capacitance_limit {} {
     return $pins
 }
 
-proc stronger_master {master} {
-    if {![regexp {^(.+)_([0-9]+)$} [$master getName] -> base strength]} {
-        return NULL
-    }
-    foreach candidate {2 4 8 16} {
-        if {$candidate < 2 * $strength} continue
-        set found [[ord::get_db] findMaster ${base}_$candidate]
-        if {$found eq "NULL"} continue
-        set dont_use 0
-        foreach pattern [concat $::env(DONT_USE_CELLS) sg13g2_buf_1] {
-            if {[string match $pattern [$found getName]]} {
-                set dont_use 1
-            }
-        }
-        if {!$dont_use} {
-            return $found
-        }
-    }
-    return NULL
-}
-
-# A driver with no stronger size gets a buffer beside its output pin, which takes over every load and the long
-# wire. An SRAM has many outputs, so the buffer goes on the violating pin's own net, at the pin.
-set slew_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set slew_buffers 0
-while {[$block findInst "eco_slew_buffer_$slew_buffers"] ne "NULL"} {
-    incr slew_buffers
-}
-proc buffer_driver {output} {
-    set block [ord::get_db_block]
-    set inst [$output getInst]
-    set net [$output getNet]
-    set buffer [odb::dbInst_create $block $::slew_buffer_master "eco_slew_buffer_$::slew_buffers"]
-    set loads [odb::dbNet_create $block "eco_slew_net_$::slew_buffers"]
-    foreach sink [$net getITerms] {
-        if {$sink ne $output} {
-            $sink disconnect
-            $sink connect $loads
-        }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $loads
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$output getBBox]
-        $buffer setLocation [$pin xMin] [$pin yMin]
-    } else {
-        $buffer setLocation {*}[$inst getLocation]
-    }
-    $buffer setPlacementStatus PLACED
-    puts "eco: [$inst getName]/[[$output getMTerm] getName] has no stronger size than [[$inst getMaster] getName],\
-        buffer added"
-    incr ::slew_buffers
-}
+source $flow_dir/single_size.tcl
+init_slew_buffers eco
 
 for {set round 0} {$round < 3} {incr round} {
     set resized 0
@@ -260,33 +209,7 @@ if {[sta::worst_slack -max -corner slow] < 0} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -skip_buffer_removal -skip_last_gasp
 }
-# SETUP AT SINGLE-SIZE GATES
-# Some gates come in one size only, and sizing cannot speed them up. Where such a gate on a failing path takes over
-# a nanosecond into a wire longer than 100 um, it gets a buffer beside it, which takes the wire. On the base built
-# without kept placement buffers, an sg13g2_a221oi_1 took 2.81 ns into a single load 285 um away.
-proc single_size_drivers {} {
-    sta::redirect_string_begin
-    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0 \
-        -format full -digits 3
-    set text [sta::redirect_string_end]
-    set drivers {}
-    foreach line [split $text \n] {
-        if {![regexp {^\s+([0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> delay name pin cell]} {
-            continue
-        }
-        if {$delay < 1.0} continue
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL" || [stronger_master [$inst getMaster]] ne "NULL"} continue
-        set term [$inst findITerm $pin]
-        if {$term eq "NULL" || ![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-        set box [[$term getNet] getTermBBox]
-        if {[$box dx] + [$box dy] < 100 * [[ord::get_db_block] getDefUnits]} continue
-        if {[lsearch -exact $drivers $term] < 0} {
-            lappend drivers $term
-        }
-    }
-    return $drivers
-}
+# SETUP AT SINGLE-SIZE GATES (flow/single_size.tcl)
 if {[sta::worst_slack -max -corner slow] < 0} {
     foreach output [single_size_drivers] {
         buffer_driver $output
