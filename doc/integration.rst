@@ -62,8 +62,15 @@ functional mode's corners, are:
 In the current base's sign-off the static IR drop was 0.037% on VDD and
 0.092% on VSS at 62.7 mW, and the port skew 0.095 ns at the slow corner.
 
-The reduced outline has no routed database yet, so none of its views is
-built. Its outline and pin rules are given here for planning only.
+The reduced outline is routed but not signed off. Its views can be built
+(``make OUTLINE=reduced handoff``) from the final stage of its eighteenth
+attempt (commit 7c585a0) before any ECO round, and ``make OUTLINE=reduced
+check-handoff`` passed 11 of 11 on them, with the largest difference between
+the models and the block 1.1 ps. That database misses setup by 2.750 ns and
+hold by 0.147 ns, so its views are for planning only, and every figure
+below is of the base unless it says otherwise (run record
+Reduced outline). On that database static IR drop was 0.06% on VDD and
+0.05% on VSS at 64.2 mW, and sign-off DRC and LVS passed.
 
 Views
 -----
@@ -149,13 +156,17 @@ The notch is 483.84 um wide and 495.18 um tall. The base outline covers
 coordinates, so the west, north, notch and east edges stay where they are in
 the block's frame and only the south edge rises.
 
-The abstract writer counts the LEF SIZE from the origin, not from the die.
-For the base this is the same thing. For a reduced abstract it would claim
-the strip (1934.40 by 1488.00 um), and only its OVERLAP bands would be
-right. Before the reduced views are handed over, the abstract needs an
-ORIGIN of (0, -64.26) and a SIZE of 1934.40 by 1423.74 um. Its placement
-point is then its own southwest corner, which the chip places 64.26 um north
-of the base block's to keep the other edges' pins in place.
+OpenROAD's abstract writer counts the LEF SIZE from the origin, not from
+the die, which for a reduced abstract would claim the strip. The hand-off
+stage therefore writes the reduced abstract with ``ORIGIN 0.000 -64.260``,
+``FOREIGN codling_bhd 0.000 -64.260`` and ``SIZE 1934.400 BY 1423.740``, as
+its views of the eighteenth attempt show. Its placement point is then its
+own southwest corner, which the chip places 64.26 um north of the base
+block's to keep the other edges' pins in place. ``make compare-pins`` passes
+on the two outlines' LEF abstracts and on their routed databases: every
+west, north, notch and east pin has the same name, layer and box, and the
+35 south pins keep their order and rise by exactly 64.26 um (run record
+Reduced outline, Eighteenth attempt).
 
 Pins
 ----

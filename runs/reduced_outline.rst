@@ -958,7 +958,8 @@ with its own extraction:
 ``make compare-pins`` on the two routed databases (the base's
 ``5_2_route.odb`` of commit b98fdef and this one) passes: every west, north,
 notch and east pin unchanged, and the 35 south pins in the same order,
-raised by 64.26 um (excerpt in runs/pin_comparison_routed.txt). The layout
+raised by 64.26 um (an excerpt of its table is committed with these
+records). The layout
 picture of the routed database (cells and macros only, scripts/layout_picture.tcl):
 
 .. image:: reduced_routed_layout.png

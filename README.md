@@ -46,7 +46,7 @@ column.
 | full scan, clock gating | every flop, 8 chains | 4,111 scan flip-flops, 4,109 of them in 8 chains (the two reset synchronizer stages stay out); scan shift passes on the routed netlist; 24 template clock gates | same netlist; scan shift not run on the routed netlist | Closure by class |
 | outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um, 2.878 mm2; 44.0% of the scan netlist | strip of 64.26 um removed, 2.754 mm2, 48.0% | Outline, Reduced outline |
 | die area goal | at most 2,878,388 um2 | 2.8784 mm2 by sign-off's count (goals pass) | 2,754,083 um2 | Closure by class |
-| pin edges | per the requirements | floorplan check passes on the final database | compare-pins passes on the routed databases and on the LEF abstracts of both outlines | Reduced outline, runs/pin_comparison_routed.txt |
+| pin edges | per the requirements | floorplan check passes on the final database | compare-pins passes on the routed databases and on the LEF abstracts of both outlines | Reduced outline |
 | layers | signals Metal1..Metal5, no TopMetal2 | signals Metal2..Metal5; TopMetal1 straps; no TopMetal2 shape | signals Metal2..Metal5 (sign-off routing passes); the own TopMetal2 script was not run on it | Closure by class, Reduced outline |
 | clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 86.1 ps; sign-off clocks passes in both modes | 2 of 4,111 clock pins over, 284.5 ps at `u_occupancy.stage_address[5]` (sign-off clocks fails) | Closure by class, Reduced outline |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes | sign-off electrical fails: 59 slew and 25 capacitance pins over at the slow corner | Closure by class, Reduced outline |
