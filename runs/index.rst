@@ -442,3 +442,11 @@ corner (hold).
      - 0 at both routes
      - not routed when recorded
      - 51.9% of the open rows at placement
+   * - reduced, nineteenth attempt: single-size gates buffered in the global-route stage, commit c700b3e (reduced_outline)
+     - global-route stage only
+     - -3.111 (end of the global-route stage)
+     - -61.459
+     - -0.206 (fast, end of the global-route stage)
+     - 0 at the first route, 0 after repair
+     - not routed
+     - 57.6% at placement

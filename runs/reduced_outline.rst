@@ -1017,3 +1017,40 @@ The router named 36 nets. Of eight that were read on the database, one
 carries antenna diodes; the others, input ports ``far_data[*]`` and repair
 nets among them, carry none. Whether the round changed those nets was not
 read. The cause is not found, and the base's rounds never met this error. The reduced outline therefore has no ECO round and no sign-off.
+
+Nineteenth attempt: single-size gates buffered in the global-route stage
+------------------------------------------------------------------------
+
+Commit c700b3e moves the ECO round's step for single-size gates on long
+wires into flow/single_size.tcl and runs it in the global-route stage as
+well, after repair_design and before the full route. The global-route stage
+alone ran from the eighteenth attempt's clock-tree database, 4 threads
+(``sb20r``). The first route and repair_design repeated the eighteenth
+attempt's figures (-4.674 ns, 175 buffers); 33 single-size drivers were
+buffered, legalization moved cells by 10,461 um in all, and the route after
+repair cleared (0 overflow at 48.77%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the global-route stage
+     - eighteenth
+     - nineteenth
+   * - setup (slow)
+     - -3.282 ns, TNS -51.698 ns
+     - -3.111 ns, TNS -61.459 ns
+   * - hold (slow, fast)
+     - -0.186 ns, -0.255 ns
+     - -0.108 ns, -0.206 ns
+   * - slew, capacitance (flow's count)
+     - 50, 26
+     - 42, 24
+
+The gain is 0.17 ns. The worst path is again an ``sg13g2_a221oi_1``
+(3.46 ns, ``u_pair.lane_position[70]`` to
+``u_matcher.template_accumulator[17]``) that the step did not pick: before
+the full route its delay or its wire was under the step's thresholds, and
+the route after repair made its wire long. Buffering at global route does
+not reach gates whose wires the later route lengthens; that remains the
+ECO round's work, or a placement that keeps each such gate beside its load.
+The stage was not taken further.
