@@ -136,6 +136,9 @@ the IHP SG13G2 kit.
   among them); the cause is not found. Detailed routing of that attempt
   started at -3.282 ns, further from met than the flow's rule for starting
   it asks.
+- The head's flow also buffers single-size gates in the global-route
+  stage (commit c700b3e). On the reduced outline that stage then ended at
+  -3.111 ns instead of -3.282 ns; no run has gone past that stage with it.
 - Hand-off views of the reduced outline come from that unsigned final
   stage: `make OUTLINE=reduced handoff` wrote them and `make check-handoff`
   passed 11 of 11 on them (largest model-against-block difference 1.1 ps,
