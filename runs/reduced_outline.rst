@@ -1016,7 +1016,12 @@ nets to route again. Its detailed route then stopped before routing::
 The router named 36 nets. Of eight that were read on the database, one
 carries antenna diodes; the others, input ports ``far_data[*]`` and repair
 nets among them, carry none. Whether the round changed those nets was not
-read. The cause is not found, and the base's rounds never met this error. The reduced outline therefore has no ECO round and no sign-off.
+read. The cause is not found, and the base's rounds never met this error.
+Two scratch sessions on a copy of the final stage's database narrowed it: an
+incremental global route with no edit, and one with the wires of four of the
+named nets (``far_data[9]``, ``far_data[61]``, ``net29291``,
+``_067508_``) destroyed, both went into detailed routing without DRT-0218.
+The error therefore comes with the round's edits; which edit was not found. The reduced outline therefore has no ECO round and no sign-off.
 
 Nineteenth attempt: single-size gates buffered in the global-route stage
 ------------------------------------------------------------------------

@@ -67,8 +67,8 @@ lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it took 20 minutes and gave `4 passed,
-0 failed` (commit 9a7e83b). Outside this workspace the lock check has no
+fresh clone with an empty HOME it took 13 minutes and gave `4 passed,
+0 failed` (commit 5044bdc). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
