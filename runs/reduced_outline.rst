@@ -1021,7 +1021,30 @@ Two scratch sessions on a copy of the final stage's database narrowed it: an
 incremental global route with no edit, and one with the wires of four of the
 named nets (``far_data[9]``, ``far_data[61]``, ``net29291``,
 ``_067508_``) destroyed, both went into detailed routing without DRT-0218.
-The error therefore comes with the round's edits; which edit was not found. The reduced outline therefore has no ECO round and no sign-off.
+The error therefore comes with the round's edits.
+
+A third session ran the round's own script on a copy of the database up to
+the point before its detailed route and saved the database there
+(``drt218``). The failing nets' cells, masters and wires were unchanged, but
+each had lost a guide, and all its guides stood on another gcell grid. The
+database before the round has its guides on the router's grid, which starts
+at the die's south edge (y = 64.26 um, 7.2 um gcells); after the round's
+incremental global route most nets' guides start at y = 0 instead::
+
+   6_final_pre_eco grid: nets with guides 58585, die-anchored 58584, zero-anchored 1, other 0
+   7_eco_before_route grid: nets with guides 58667, die-anchored 4920, zero-anchored 53747, other 0
+
+For ``far_data[21]`` the guides before the round were Metal2, Metal3 and
+Metal1 boxes from y = 1475.46 to 1488.00 um, joined by the Metal3 box; after
+it, Metal2 and Metal1 boxes from y = 1468.80 um with no Metal3 box, so the
+port and its input buffer are no longer joined. The incremental route
+rewrites the guides of nets it does not route, on a grid anchored at the
+origin, and only a die that starts at y = 0, as the base's does, keeps them
+in place. The reduced outline is drawn in the base's coordinates with its
+die starting at 64.26 um, so its ECO round cannot use the incremental route
+as it stands. Ways round it, for the next run: a full global route after
+the round's edits, or the reduced outline's die drawn from y = 0 with every
+coordinate moved by the strip. The reduced outline therefore has no ECO round and no sign-off.
 
 Nineteenth attempt: single-size gates buffered in the global-route stage
 ------------------------------------------------------------------------
