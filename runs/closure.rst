@@ -351,3 +351,12 @@ outline's runs the cores:
      - 110 buffers, 5,434 um moved; 0 overflow at 44.26%
    * - end of the global-route stage (slow; fast hold)
      - setup -2.301 ns, TNS -24.927 ns; hold -0.159 ns (fast)
+   * - detailed route (resumed in the same folder at the same commit and
+       thread count)
+     - 0 router and 0 antenna violations
+   * - final stage, before the ECO rounds
+     - setup -2.084 ns, TNS -11.150 ns; hold -0.098 ns (slow) and
+       -0.134 ns (fast); 15 slew and 9 capacitance violations; 57,976
+       cells, 795,714 um2
+
+Its ECO rounds were started after that and are not in this record.

@@ -435,13 +435,13 @@ corner (hold).
      - 0 router, 0 antenna at the final stage
      - 796,364 um2
    * - base, head's flow (tie cells held, keep-outs soft), commit b6bdc0f (closure)
-     - global-route stage; stopped, then resumed at the detailed route
-     - -2.301 (end of the global-route stage)
-     - -24.927
-     - -0.159 (fast, end of the global-route stage)
+     - final stage; stopped after the global-route stage and resumed in its folder
+     - -2.084 (final stage; -2.301 at the end of the global-route stage)
+     - -11.150
+     - -0.134 (fast, final stage)
      - 0 at both routes
-     - not routed when recorded
-     - 51.9% of the open rows at placement
+     - 0 router, 0 antenna
+     - 795,714 um2
    * - reduced, nineteenth attempt: single-size gates buffered in the global-route stage, commit c700b3e (reduced_outline)
      - global-route stage only
      - -3.111 (end of the global-route stage)

@@ -122,9 +122,10 @@ the IHP SG13G2 kit.
   setup; its first ECO round's detailed route was still at 1,480 violations
   after about two hours and was stopped. A run of commit b6bdc0f (the
   head's flow: tie cells held, keep-outs soft after placement) ended its
-  clock tree at +0.023 ns and its global-route stage at -2.301 ns, and was
-  stopped there to give the reduced outline the cores (run record Closure
-  by class).
+  clock tree at +0.023 ns and its global-route stage at -2.301 ns, was
+  stopped there to give the reduced outline the cores, and, resumed in its
+  folder, reached its final stage at -2.084 ns setup and -0.134 ns hold
+  with 0 router and 0 antenna violations (run record Closure by class).
 - The reduced outline is routed but not signed off (signoff/pending, run
   record Reduced outline). Its eighteenth attempt's final stage before the
   ECO rounds fails sign-off slack (setup -2.750 ns on single-size gates
