@@ -1037,14 +1037,17 @@ incremental global route most nets' guides start at y = 0 instead::
 For ``far_data[21]`` the guides before the round were Metal2, Metal3 and
 Metal1 boxes from y = 1475.46 to 1488.00 um, joined by the Metal3 box; after
 it, Metal2 and Metal1 boxes from y = 1468.80 um with no Metal3 box, so the
-port and its input buffer are no longer joined. The incremental route
-rewrites the guides of nets it does not route, on a grid anchored at the
-origin, and only a die that starts at y = 0, as the base's does, keeps them
-in place. The reduced outline is drawn in the base's coordinates with its
-die starting at 64.26 um, so its ECO round cannot use the incremental route
-as it stands. Ways round it, for the next run: a full global route after
-the round's edits, or the reduced outline's die drawn from y = 0 with every
-coordinate moved by the strip. The reduced outline therefore has no ECO round and no sign-off.
+port and its input buffer are no longer joined. After the round's edits the global router lays most nets' guides on a grid
+anchored at the origin; a die that starts at y = 0, as the base's does,
+keeps them in place, while the reduced die, drawn in the base's coordinates,
+starts at 64.26 um. Two more scratch sessions: a full global route (not
+incremental) of the database after the round's edits also gave 53,214 nets
+zero-anchored guides and DRT-0218 on the same nets, while a full global
+route of the database before the round left its guides on the die-anchored
+grid. Which of the round's edits turns the router to the other grid is not
+found. A full route after the edits is therefore no way round it; the
+reduced outline's die drawn from y = 0, with every coordinate moved by the
+strip and the pin comparison allowing for it, is the next one to try. The reduced outline therefore has no ECO round and no sign-off.
 
 Nineteenth attempt: single-size gates buffered in the global-route stage
 ------------------------------------------------------------------------

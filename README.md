@@ -134,10 +134,11 @@ the IHP SG13G2 kit.
   clocks (2 clock pins at 284.5 ps). Its first ECO round stopped before
   routing with DRT-0218 (Guide is not connected to design) on 36 nets
   (input ports `far_data[*]`, a template's gated clock and repair nets
-  among them). The round's incremental global route rewrote 53,747 nets'
+  among them). After the round's edits the global router rewrote 53,747 nets'
   guides on a gcell grid anchored at y = 0, while the reduced die, drawn in
   the base's coordinates, starts at y = 64.26 um, so guides in the top row
-  no longer join their pins (run record Reduced outline). Detailed routing of that attempt
+  no longer join their pins; which edit causes it is not found (run record
+  Reduced outline). Detailed routing of that attempt
   started at -3.282 ns, further from met than the flow's rule for starting
   it asks.
 - The head's flow also buffers single-size gates in the global-route
