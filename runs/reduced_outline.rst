@@ -1043,8 +1043,9 @@ keeps them in place, while the reduced die, drawn in the base's coordinates,
 starts at 64.26 um. Two more scratch sessions: a full global route (not
 incremental) of the database after the round's edits also gave 53,214 nets
 zero-anchored guides and DRT-0218 on the same nets, while a full global
-route of the database before the round left its guides on the die-anchored
-grid. Which of the round's edits turns the router to the other grid is not
+route of the database before the round printed no routing report at all
+and left its guides on the die-anchored grid, so it may have routed
+nothing. Which of the round's edits turns the router to the other grid is not
 found. A full route after the edits is therefore no way round it; the
 reduced outline's die drawn from y = 0, with every coordinate moved by the
 strip and the pin comparison allowing for it, is the next one to try. The reduced outline therefore has no ECO round and no sign-off.
