@@ -24,7 +24,7 @@ checks in 62). Commit b3903d2 holds the one RTL change since the earlier
 sign-off: each channel's read gates and pair OR stand in a module that
 synthesis keeps whole (design review, Floorplan rework, F1). The function,
 ports and pipeline are unchanged. The base's placement predates the channel
-rules that the head's placement stage has (commits c4e4a31 and ebb3159), so
+rules that the head's placement stage has (commits c4e4a31, ebb3159, 07869f1 and 7c585a0), so
 the head's base flow is not itself signed off. The reduced column gives the
 eighteenth attempt, ``make OUTLINE=reduced signoff`` at commit 7c585a0 with
 8 threads, read at its final stage before the ECO rounds, and a full
