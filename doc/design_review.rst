@@ -320,10 +320,13 @@ now.
      - medium
      - The base outline has not been placed with the channel rules; its
        ninth-attempt run used the earlier flow.
-     - Open. A base run at commit b98fdef with the rules cleared both
-       global routes (0 overflow before and after repair); its later
-       stages are not recorded.
-     - base at b98fdef (runs/, Closure by class)
+     - Fixed in part. The base ran with the rules at commit b98fdef and
+       with the held tie cells and soft keep-outs at b6bdc0f: both cleared
+       both global routes and routed with 0 router and 0 antenna
+       violations, and reached their final stages at -1.515 ns and
+       -2.084 ns. G1 to G5 were not measured again on them, and neither is
+       signed off.
+     - base at b98fdef and b6bdc0f (run record Closure by class)
    * - G7
      - low
      - The strips also hold about 2,000 other logic cells (16,885 um2) and
