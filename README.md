@@ -154,9 +154,9 @@ the IHP SG13G2 kit.
 - The ECO rounds' detailed route took about two hours in a round of 957
   nets on the base with the channel rules, against about 30 minutes a round
   on the signed-off base; the cause is not found.
-- Findings F2 to F5 and F9 of the floorplan review and G1 and G3 to G7 of
-  the review of the channel rules are open; G2 is fixed in part (design
-  review).
+- Findings F2 to F5 and F9 of the floorplan review and G1, G3 to G5 and G7
+  of the review of the channel rules are open; G2 and G6 are fixed in part
+  (design review).
 - At sign-off DRC does not check density, and the GDS has no metal fill.
 - Release 1.0 is not made: it needs both outlines signed off and `make
   signoff` at the release commit. `signoff run --release` on the current
