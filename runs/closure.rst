@@ -359,4 +359,23 @@ outline's runs the cores:
        -0.134 ns (fast); 15 slew and 9 capacitance violations; 57,976
        cells, 795,714 um2
 
+A full ``signoff run`` of that final stage, in a folder of its own
+(``base_pre``, 6 threads, no record written), ended::
+
+   SIGNOFF FAIL codling_bhd-base (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Setup -2.0839 ns (20 endpoints) from ``u_pair.lane_position[12]`` to
+``u_matcher.template_accumulator[17]``; hold -0.13404 ns at the fast corner
+(21 endpoints) from ``u_occupancy.pair_data[65]`` to bank 3's
+``A_DIN[1]``; 15 slew and 9 capacitance pins at the slow corner, among them
+bank 0's ``A_DOUT[63]`` at 167.5 fF for its 64 fF limit; one clock pin at
+152.33 ps (``u_occupancy.pair_data[64]``); and the record check, because
+its setup slack and wire length differ from the signed-off base's recorded
+row. DRC (2,315 s, without density), LVS, IR (0.06% on VDD, 0.05% on VSS),
+routing, antenna and the rest passed. The same classes fail as in the
+reduced outline's final stage, so the two outlines at the head's flow miss
+for the same causes: single-size gates on long matcher wires, hold at the
+SRAM data inputs behind the write-data registers, and read-data nets that
+run far from their pins (design review, Channel rules, G2 and G5).
+
 Its ECO rounds were started after that and are not in this record.
