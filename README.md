@@ -125,7 +125,11 @@ the IHP SG13G2 kit.
   clock tree at +0.023 ns and its global-route stage at -2.301 ns, was
   stopped there to give the reduced outline the cores, and, resumed in its
   folder, reached its final stage at -2.084 ns setup and -0.134 ns hold
-  with 0 router and 0 antenna violations (run record Closure by class).
+  with 0 router and 0 antenna violations; a full `signoff run` of that
+  stage passed 26 checks, DRC, LVS and IR among them, and failed slack,
+  clocks, electrical and record, the same classes as the reduced outline
+  (run record Closure by class). Its ECO rounds had not ended when this was
+  written.
 - The reduced outline is routed but not signed off (signoff/pending, run
   record Reduced outline). Its eighteenth attempt's final stage before the
   ECO rounds fails sign-off slack (setup -2.750 ns on single-size gates
