@@ -46,6 +46,16 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 # 400 um from their pins). Each channel's read word therefore gets a buffer at the top of its own mouth, and each
 # write-data register goes to the height of its data pins on the inner edge of its own channel's strips. Both are
 # held during global placement and legalized with the rest.
+#
+# These channel data rules, the read gates' return below, the held tie cells and the released keep-outs apply to
+# the reduced outline only. Its pin strips are the base's less the south strip, and without the rules its global
+# route kept 970 overflowed gcells (run record Reduced outline). The base's channels route without them, and
+# there they cost timing in the logic band: the base's first global route read -1.550 ns before repair without
+# them (commit b3903d2) and -3.686 ns with the channel data (commit b98fdef), and placement's congestion estimate
+# rose from 202 to 489. At the head's flow the base's final stage read -2.084 ns on matcher nets that the global
+# router took on detours of 2 to 4.6 times their bounding box through the crowded band, such as a 274 um net
+# routed over 1,247 um (run record Closure by class).
+set channel_rules [expr {$::env(OUTLINE) eq "reduced"}]
 set core [$block getCoreArea]
 set row_step [expr {round($row_height * $dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
@@ -59,70 +69,72 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 set strip_inner [expr {round(($macro_halo + $pin_strip) * $dbu)}]
 set write_registers 0
-foreach inst [$block getInsts] {
-    if {![regexp {^u_occupancy\.pair_data\\\[(\d+)\\\]} [$inst getName] -> bit]} {
-        continue
-    }
-    set pair [expr {$bit / 64}]
-    lassign [lindex $channel_boxes $pair] channel_left channel_right
-    set q [$inst findITerm Q]
-    set pin_y {}
-    foreach load [[$q getNet] getITerms] {
-        if {[[[$load getInst] getMaster] isBlock]} {
-            set box [$load getBBox]
-            lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-    }
-    if {![llength $pin_y]} {
-        error "write-data register [$inst getName] drives no SRAM pin"
-    }
-    set y [expr {[$core yMin] + (([lindex $pin_y 0] - [$core yMin]) / $row_step) * $row_step}]
-    set width [[$inst getMaster] getWidth]
-    # Bank 6 has its pins on the left side of the last channel only; the others alternate sides by bit.
-    if {$pair == 3 || $bit % 2 == 0} {
-        set x [expr {$channel_left + $strip_inner - $width}]
-        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
-    } else {
-        set x [expr {$channel_right - $strip_inner}]
-        set x [expr {[$core xMin] + (($x - [$core xMin] + $site_step - 1) / $site_step) * $site_step}]
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend held_for_placement $inst
-    incr write_registers
-}
-set mouth_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set mouth_buffers 0
-foreach net [$block getNets] {
-    if {![regexp {^u_occupancy\.pair_read\\\[(\d+)\\\]$} [$net getName] -> bit]} {
-        continue
+if {$channel_rules} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_occupancy\.pair_data\\\[(\d+)\\\]} [$inst getName] -> bit]} {
+            continue
+        }
+        set pair [expr {$bit / 64}]
+        lassign [lindex $channel_boxes $pair] channel_left channel_right
+        set q [$inst findITerm Q]
+        set pin_y {}
+        foreach load [[$q getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set box [$load getBBox]
+                lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {![llength $pin_y]} {
+            error "write-data register [$inst getName] drives no SRAM pin"
+        }
+        set y [expr {[$core yMin] + (([lindex $pin_y 0] - [$core yMin]) / $row_step) * $row_step}]
+        set width [[$inst getMaster] getWidth]
+        # Bank 6 has its pins on the left side of the last channel only; the others alternate sides by bit.
+        if {$pair == 3 || $bit % 2 == 0} {
+            set x [expr {$channel_left + $strip_inner - $width}]
+            set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+        } else {
+            set x [expr {$channel_right - $strip_inner}]
+            set x [expr {[$core xMin] + (($x - [$core xMin] + $site_step - 1) / $site_step) * $site_step}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held_for_placement $inst
+        incr write_registers
     }
-    set pair [expr {$bit / 64}]
-    lassign [lindex $channel_boxes $pair] channel_left channel_right
-    set driver [$net getFirstOutput]
-    set loads [lmap term [$net getITerms] {expr {$term eq $driver ? [continue] : $term}}]
-    set buffer [odb::dbInst_create $block $mouth_buffer "channel_read_buffer_$bit"]
-    set out [odb::dbNet_create $block "channel_read_$bit"]
-    foreach load $loads {
-        $load disconnect
-        $load connect $out
+    set mouth_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+    foreach net [$block getNets] {
+        if {![regexp {^u_occupancy\.pair_read\\\[(\d+)\\\]$} [$net getName] -> bit]} {
+            continue
+        }
+        set pair [expr {$bit / 64}]
+        lassign [lindex $channel_boxes $pair] channel_left channel_right
+        set driver [$net getFirstOutput]
+        set loads [lmap term [$net getITerms] {expr {$term eq $driver ? [continue] : $term}}]
+        set buffer [odb::dbInst_create $block $mouth_buffer "channel_read_buffer_$bit"]
+        set out [odb::dbNet_create $block "channel_read_$bit"]
+        foreach load $loads {
+            $load disconnect
+            $load connect $out
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        # Eight columns of eight buffers each, in the top rows of the channel's mouth.
+        set index [expr {$bit % 64}]
+        set x [expr {($channel_left + $channel_right) / 2 + (($index % 8) - 4) * round(9.6 * $dbu)}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+        set y [expr {[$core yMin] + (($array_top - [$core yMin]) / $row_step - 2 - $index / 8) * $row_step}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        lappend held_for_placement $buffer
+        incr mouth_buffers
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    # Eight columns of eight buffers each, in the top rows of the channel's mouth.
-    set index [expr {$bit % 64}]
-    set x [expr {($channel_left + $channel_right) / 2 + (($index % 8) - 4) * round(9.6 * $dbu)}]
-    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
-    set y [expr {[$core yMin] + (($array_top - [$core yMin]) / $row_step - 2 - $index / 8) * $row_step}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus FIRM
-    lappend held_for_placement $buffer
-    incr mouth_buffers
+    if {$write_registers != 256 || $mouth_buffers != 256} {
+        error "expected 256 write-data registers and 256 read words"
+    }
 }
-puts "channel data: $write_registers write-data registers at their pins, $mouth_buffers read-word buffers at the mouths"
-if {$write_registers != 256 || $mouth_buffers != 256} {
-    error "expected 256 write-data registers and 256 read words"
-}
+puts "channel data ([expr {$channel_rules ? "on" : "off"}] in the $::env(OUTLINE) outline): $write_registers write-data registers at their pins, $mouth_buffers read-word buffers at the mouths"
 
 # GLOBAL PLACEMENT
 # The target density stays 10 points above the utilization of the rows left open, and at least 60%, so that the
@@ -170,33 +182,35 @@ foreach inst $held_for_placement {
 # channel, 200 to 300 um from their SRAM pins (run record Reduced outline). Each read-gate cell and gate register
 # that stands below the top of the array outside its own channel goes back into its channel's pin strip on the
 # side it came from, at the same height, before repair buffers it.
-set returned 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^u_occupancy\.g_pair_read\W*(\d)\W*\.g_\w+\.u_read_gate/} $name -> pair]} {
-    } elseif {[regexp {^u_occupancy\.g_bank\W*(\d)\W*\.u_bank\.(gate_open|read_issued)} $name -> bank]} {
-        set pair [expr {$bank / 2}]
-    } else {
-        continue
+if {$channel_rules} {
+    set returned 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^u_occupancy\.g_pair_read\W*(\d)\W*\.g_\w+\.u_read_gate/} $name -> pair]} {
+        } elseif {[regexp {^u_occupancy\.g_bank\W*(\d)\W*\.u_bank\.(gate_open|read_issued)} $name -> bank]} {
+            set pair [expr {$bank / 2}]
+        } else {
+            continue
+        }
+        lassign [lindex $channel_boxes $pair] channel_left channel_right
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [$box yMin]
+        if {$y >= $array_top || ($x >= $channel_left && $x <= $channel_right)} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set strip_middle [expr {round(($macro_halo + $pin_strip / 2) * $dbu)}]
+        if {$x > $channel_right && $pair < 3} {
+            set x [expr {$channel_right - $strip_middle - $width / 2}]
+        } else {
+            set x [expr {$channel_left + $strip_middle - $width / 2}]
+        }
+        $inst setLocation $x $y
+        incr returned
     }
-    lassign [lindex $channel_boxes $pair] channel_left channel_right
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [$box yMin]
-    if {$y >= $array_top || ($x >= $channel_left && $x <= $channel_right)} {
-        continue
-    }
-    set width [[$inst getMaster] getWidth]
-    set strip_middle [expr {round(($macro_halo + $pin_strip / 2) * $dbu)}]
-    if {$x > $channel_right && $pair < 3} {
-        set x [expr {$channel_right - $strip_middle - $width / 2}]
-    } else {
-        set x [expr {$channel_left + $strip_middle - $width / 2}]
-    }
-    $inst setLocation $x $y
-    incr returned
+    puts "read-gate cells and gate registers returned to their own channels: $returned"
 }
-puts "read-gate cells and gate registers returned to their own channels: $returned"
 
 # ELECTRICAL AND TIMING REPAIR
 # Without sizing, the placed netlist reads several nanoseconds short on chains of minimum buffers that
@@ -253,10 +267,12 @@ check_placement -verbose
 # more than 10 um from their pins, and in the narrow pin strips that is mostly along the channel: 42 tie nets
 # crossed channel 1's busiest row cut (design review, Channel rules, G2). Each tie cell is held where this stage
 # legalized it, and later legalizations place new cells around it.
-foreach inst $tie_cells {
-    $inst setPlacementStatus FIRM
+if {$channel_rules} {
+    foreach inst $tie_cells {
+        $inst setPlacementStatus FIRM
+    }
+    puts "tie cells held beside their SRAM pins: [llength $tie_cells]"
 }
-puts "tie cells held beside their SRAM pins: [llength $tie_cells]"
 
 # KEEP-OUTS RELEASED
 # The keep-outs keep the global placer's logic out of the channels. The later stages add hold, clock and repair
@@ -265,17 +281,19 @@ puts "tie cells held beside their SRAM pins: [llength $tie_cells]"
 # moved cells by up to 476 um, 29,293 um in all, after which the route had 953 overflowed gcells (run record
 # Reduced outline, sixteenth attempt). Once this stage has legalized, the keep-outs turn soft: the legalizer
 # ignores a soft blockage, so later cells find sites in their own channel, beside the strip.
-set released 0
-foreach blockage [$block getBlockages] {
-    if {[[$blockage getBBox] yMax] < $array_top} {
-        $blockage setSoft
-        incr released
+if {$channel_rules} {
+    set released 0
+    foreach blockage [$block getBlockages] {
+        if {[[$blockage getBBox] yMax] < $array_top} {
+            $blockage setSoft
+            incr released
+        }
     }
+    if {$released != 4} {
+        error "expected 4 channel keep-outs to release, found $released"
+    }
+    puts "channel keep-outs made soft for later legalization: $released"
 }
-if {$released != 4} {
-    error "expected 4 channel keep-outs to release, found $released"
-}
-puts "channel keep-outs made soft for later legalization: $released"
 
 # SUPPLY PINS
 # Port buffers and repair buffers arrive without supply connections.
