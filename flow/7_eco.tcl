@@ -27,6 +27,62 @@ foreach corner {slow fast} {
 }
 report_stage 7_eco_start
 
+# GUIDES KEPT
+# In the round's session the global router works on gcells counted from y = 0: it reads the stored guides back
+# onto them and, when the incremental route ends, writes every net's guides again. The global-route stage's gcell
+# grid starts at the die's lower edge, which in the reduced outline stands at y = 64.26 um, so the guides of
+# untouched nets came back 6.66 um below their wires and pins, and the detailed router stopped on 36 nets whose
+# pins no guide reached any more (DRT-0218, Guide is not connected to design; run record Reduced outline). Each
+# net's guides are kept here, and after the route every net that the round did not change gets its own back.
+# The nets that the round changed keep their new routes, which the router wrote 6.66 um low in the same way: each
+# of their guides moves back up onto the grid, the top row again reaching the die's edge, and each of their pins
+# is then checked to lie in one of their guides. The base's die starts at 0, where the two grids agree and nothing
+# moves.
+proc grid_lines {pattern die_min die_max} {
+    lassign $pattern origin count step
+    return [list $origin $step $die_min $die_max]
+}
+proc on_grid {value lines} {
+    lassign $lines origin step die_min die_max
+    return [expr {$value == $die_min || $value == $die_max || ($value - $origin) % $step == 0}]
+}
+proc guides_off_grid {net} {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {![on_grid [$box xMin] $::grid_x] || ![on_grid [$box xMax] $::grid_x]
+            || ![on_grid [$box yMin] $::grid_y] || ![on_grid [$box yMax] $::grid_y]} {
+            return 1
+        }
+    }
+    return 0
+}
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+    error "$source_stage.odb holds no gcell grid"
+}
+set die [$block getDieArea]
+set ::grid_x [grid_lines [$gcell_grid getGridPatternX 0] [$die xMin] [$die xMax]]
+set ::grid_y [grid_lines [$gcell_grid getGridPatternY 0] [$die yMin] [$die yMax]]
+# A net that the global-route stage's own incremental route wrote off the grid keeps its guides as they are
+# (one in the reduced outline's eighteenth attempt, which routed clean).
+set kept_guides [dict create]
+set off_grid_before {}
+foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides]} {
+        dict set kept_guides [$net getName] $guides
+        if {[guides_off_grid $net]} {
+            lappend off_grid_before [$net getName]
+        }
+    }
+}
+puts "eco: guides kept for [dict size $kept_guides] nets, [llength $off_grid_before] of them off the gcell grid"
+
 if {![grt::have_routes]} {
     error "$source_stage.odb holds no global route"
 }
@@ -260,6 +316,82 @@ foreach net $changed {
 }
 puts "eco: [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+set restored 0
+foreach net [$block getNets] {
+    if {![guides_off_grid $net] || [lsearch -exact $changed $net] >= 0} continue
+    if {![dict exists $kept_guides [$net getName]]} {
+        error "net [$net getName] has guides off the gcell grid and none kept"
+    }
+    $net clearGuides
+    foreach kept [dict get $kept_guides [$net getName]] {
+        lassign $kept layer via_layer x0 y0 x1 y1 congested connected jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsConnectedToTerm $connected
+        $guide setIsJumper $jumper
+    }
+    incr restored
+}
+lassign $::grid_x origin_x step_x die_x0 die_x1
+lassign $::grid_y origin_y step_y die_y0 die_y1
+set shift_x [expr {$origin_x % $step_x}]
+set shift_y [expr {$origin_y % $step_y}]
+set moved 0
+foreach net $changed {
+    if {![guides_off_grid $net]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set x0 [expr {max($die_x0, [$box xMin] + $shift_x)}]
+        set y0 [expr {max($die_y0, [$box yMin] + $shift_y)}]
+        set x1 [expr {[$box xMax] + $shift_x}]
+        set y1 [expr {[$box yMax] + $shift_y}]
+        set x1 [expr {$die_x1 - $x1 < $step_x ? $die_x1 : $x1}]
+        set y1 [expr {$die_y1 - $y1 < $step_y ? $die_y1 : $y1}]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] $x0 $y0 $x1 $y1 \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    foreach kept $guides {
+        lassign $kept layer via_layer x0 y0 x1 y1 congested connected jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsConnectedToTerm $connected
+        $guide setIsJumper $jumper
+    }
+    incr moved
+}
+set off_grid_after {}
+foreach net [$block getNets] {
+    if {[guides_off_grid $net] && [lsearch -exact $off_grid_before [$net getName]] < 0
+        && [lsearch -exact $off_grid_before [$net getName]] < 0} {
+        lappend off_grid_after [$net getName]
+    }
+}
+set uncovered {}
+foreach net $changed {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] \
+        [lmap bterm [$net getBTerms] {[lindex [$bterm getBPins] 0] getBBox}]]
+    if {[llength $pins] < 2} continue
+    foreach pin $pins {
+        set covered 0
+        foreach box $boxes {
+            if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
+                && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend uncovered [$net getName]
+            break
+        }
+    }
+}
+puts "eco: guides put back on $restored unchanged nets, moved onto the grid on $moved changed nets; nets still off\
+    the gcell grid: [llength $off_grid_after]; changed nets with a pin outside their guides: [llength $uncovered]"
+if {[llength $off_grid_after] || [llength $uncovered]} {
+    error "guides off the gcell grid on [lrange $off_grid_after 0 9], pins outside guides on [lrange $uncovered 0 9]"
+}
 
 # DETAILED ROUTE
 set_thread_count $::env(THREADS)
