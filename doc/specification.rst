@@ -339,18 +339,24 @@ which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
   about 135 um. Rows stay open in a 25 um strip along each pin edge, for the
   read-data gates and the tie cells beside the SRAM pins, and across the top
   80 um of each channel, its mouth. The middle of each channel below the mouth
-  is a keep-out for global placement and carries routing. Once placement has
-  legalized, the keep-out turns soft, so that the hold, clock and repair
-  buffers of later stages find sites in their own channel beside the full
-  strips instead of hundreds of microns away over the SRAMs. Each tie cell
-  is held where placement put it beside its SRAM pin.
+  is a keep-out for global placement and carries routing. In the reduced
+  outline, once placement has legalized, the keep-out turns soft, so that the
+  hold, clock and repair buffers of later stages find sites in their own
+  channel beside the full strips instead of hundreds of microns away over the
+  SRAMs, and each tie cell is held where placement put it beside its SRAM
+  pin.
 - Channels keep their own nets. A net between two channels can only cross the
   array on Metal5 over the SRAMs, where no vertical track exists. Each
   channel's read gates and pair OR therefore stand in a module that synthesis
-  keeps whole (``bhd_read_gate``), and placement puts them, with the banks'
-  gate registers, in their own channel's strips. Each channel's read word
-  leaves through a buffer at the top of its own mouth, and each write-data
-  register stands at the height of its data pins in its own channel's strips.
+  keeps whole (``bhd_read_gate``). In the reduced outline, whose pin strips
+  lose the south strip's rows, placement also puts them, with the banks' gate
+  registers, in their own channel's strips, each channel's read word leaves
+  through a buffer at the top of its own mouth, and each write-data register
+  stands at the height of its data pins in its own channel's strips. The
+  base's channels route without these channel data rules, and in the base
+  they cost the logic band timing (its first global route read -1.550 ns
+  before repair without them and -3.686 ns with them), so the base places
+  without them.
 - Placement keeps no buffering from the timing-driven passes of the global
   placer. Kept, those passes left 11,679 buffers (101,552 um2) in the
   signed-off base of 879,720 um2, placed while the cells were still spread

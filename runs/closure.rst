@@ -379,3 +379,74 @@ SRAM data inputs behind the write-data registers, and read-data nets that
 run far from their pins (design review, Channel rules, G2 and G5).
 
 Its ECO rounds were started after that and are not in this record.
+
+Detours at the head's flow, and the channel rules by outline
+------------------------------------------------------------
+
+The base's final stage at b6bdc0f (``sb19b``) was read with an odb script
+(instance places, net bounding boxes, stored guides) and
+``report_wire_length -detailed_route`` on its saved database before the ECO
+rounds. The worst path, ``u_pair.lane_position[12]`` to
+``u_matcher.template_accumulator[17]`` at -2.084 ns, loses its time on
+four nets whose routed length is far above their bounding box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (driver)
+     - sinks
+     - bounding box
+     - routed
+     - stage delay on the path
+   * - ``net34186`` (``rebuffer34187``, ``sg13g2_buf_16``)
+     - 4
+     - 721.6 um
+     - 772.4 um
+     - 0.168 ns
+   * - ``net30238`` (``fanout30239``, ``sg13g2_buf_1``)
+     - 4
+     - 491.9 um
+     - 1,025.2 um
+     - 1.283 ns (256.7 fF, 1.611 ns slew)
+   * - ``net30237`` (``fanout30238``, ``sg13g2_buf_1``)
+     - 6
+     - 417.6 um
+     - 1,389.3 um
+     - 1.639 ns (280.4 fF, 1.764 ns slew)
+   * - ``_023876_`` (``_113451_``, ``sg13g2_o21ai_1``)
+     - 1
+     - 273.8 um
+     - 1,246.5 um
+     - 3.067 ns (274.9 fF, 4.083 ns slew)
+
+The tool's lines for the last net::
+
+    [INFO GRT-0240] Net _023876_ detailed route wire length: 1246.52um
+        Layer Metal2: 129.16um
+        Layer Metal3: 400.89um
+        Layer Metal4: 198.66um
+        Layer Metal5: 517.80um
+
+Its driver stands at (665.8, 1421.3) um and its only sink at
+(592.8, 1220.9) um. The stored guides run west on Metal5 to x = 532.8 um,
+step west and north on Metal2 and Metal3 through x = 165 to 260 um up to
+y = 1,396 um, reach the die's top row (y = 1,476 to 1,488 um) on Metal4,
+and come back east on Metal3 along that row to x = 669.6 um: the router
+went round the part of the logic band between the two cells, which the
+global-route stage's congestion map shows at 90 to 100% of its capacity.
+Both fanout buffers on the path are minimum buffers that placement's repair
+sized for their placement-estimated wires. The single-size gate and the two
+buffers are the class that the ECO rounds size or buffer, and in the
+signed-off base they closed a final stage of -0.833 ns; at -2.084 ns the
+first round's sizing estimate reached -1.313 ns.
+
+The congestion maps of the base with and without the channel rules look
+alike at global route (both bands at 80 to 100% over most of their area),
+so the rules do not crowd the band as a whole. Their cost shows in the
+base's first global route before repair: -1.550 ns without them (b3903d2)
+against -3.686 ns with the channel data (b98fdef) and -2.942 ns with the
+held ties and soft keep-outs added (b6bdc0f), with placement's congestion
+estimate at 202 against 489. The base's channels route without the rules,
+which were made for the reduced outline's pin strips, so since commit
+f438b1b they apply to the reduced outline only and the base places as it
+did when it signed off.
