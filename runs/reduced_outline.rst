@@ -1086,3 +1086,52 @@ the route after repair made its wire long. Buffering at global route does
 not reach gates whose wires the later route lengthens; that remains the
 ECO round's work, or a placement that keeps each such gate beside its load.
 The stage was not taken further.
+
+ECO round guides: the cause of DRT-0218
+---------------------------------------
+
+The global router's source (OpenROAD's GlobalRouter, read for this) and
+three scratch sessions on a copy of the eighteenth attempt's final stage
+before the ECO rounds found the cause. ``grt::have_routes`` at the start of
+the round reads the stored guides back into the router, and
+``global_route -end_incremental`` writes the guides of every net again, not
+only of the nets routed again. In the round's session the router reads and
+writes them on gcells counted from y = 0, while the global-route stage's
+grid, and the database's gcell grid, start at the die's lower edge
+(``gcell grid y 64260 71460 ...``, 197 rows of 7.2 um). The reduced die's
+lower edge, 64.26 um, is 6.66 um above a multiple of 7.2 um, so every guide
+came back 6.66 um low, and the top row's guides no longer reached the pins
+along the north edge (``far_data[*]`` among them). A net that the round had
+changed moved the same way::
+
+   probe _061343_ before:   964800 921060 972000 928260 ...
+   probe after:             Metal1 964800 914400 972000 921600 ...
+   sample _007930_ before:  1548000 928260 1555200 935460
+   sample after:            1548000 921600 1555200 928800
+   test: nets off grid after end_incremental, before putting back: 58585
+
+An earlier session's "incremental route with no edit" had no net to route
+again, so the router never wrote guides in it; that is why it showed
+nothing. The base's die starts at 0, where both grids agree, so its rounds
+never met the error.
+
+Commit ac18f80 keeps the error out in flow/7_eco.tcl: the round keeps
+every net's guides before the router reads them, puts them back on every net
+that it did not change, moves the changed nets' new guides up by the same
+6.66 um onto the grid (the top row again to the die's edge), and then checks
+that no unchanged net is left off the grid and that every pin of a changed
+net lies in one of its guides. It stops with an error otherwise. A scratch
+session of that code on the same database, with ten ``sg13g2_nand2_1``
+resized, printed::
+
+   eco: guides kept for 58585 nets, 1 of them off the gcell grid
+   test: 30 nets changed
+   test: nets off grid after end_incremental, before putting back: 58585
+   eco: guides put back on 58561 unchanged nets, moved onto the grid on 24 changed nets; nets still off the gcell grid: 0; changed nets with a pin outside their guides: 0
+
+and its detailed route passed the guide stage with no DRT-0218 (79
+violations after the first iteration, the rest not run). Before the move,
+the same check found the pins of all 30 changed nets outside their guides,
+so it is seen to fail on the shifted guides. The one net off the grid
+before the round (``net31352``) was written so by the global-route stage's
+own incremental route and routed clean; it keeps its guides.
