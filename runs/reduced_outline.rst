@@ -1048,7 +1048,7 @@ and left its guides on the die-anchored grid, so it may have routed
 nothing. Which of the round's edits turns the router to the other grid is not
 found. A full route after the edits is therefore no way round it; the
 reduced outline's die drawn from y = 0, with every coordinate moved by the
-strip and the pin comparison allowing for it, is the next one to try. The reduced outline therefore has no ECO round and no sign-off.
+strip and the pin comparison allowing for it, is the next one to try. The reduced outline therefore has no ECO round and no sign-off. (The cause was found later and the round changed instead: section ECO round guides, below.)
 
 Nineteenth attempt: single-size gates buffered in the global-route stage
 ------------------------------------------------------------------------
