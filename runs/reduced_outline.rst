@@ -1135,3 +1135,12 @@ the same check found the pins of all 30 changed nets outside their guides,
 so it is seen to fail on the shifted guides. The one net off the grid
 before the round (``net31352``) was written so by the global-route stage's
 own incremental route and routed clean; it keeps its guides.
+
+The same session on the base's final stage before its rounds (commit
+b6bdc0f) printed::
+
+   eco: guides kept for 58374 nets, 0 of them off the gcell grid
+   test: nets off grid after end_incremental, before putting back: 0
+   eco: guides put back on 0 unchanged nets, moved onto the grid on 0 changed nets; nets still off the gcell grid: 0; changed nets with a pin outside their guides: 0
+
+so on the base the round's guides are unchanged by the fix.
