@@ -353,10 +353,9 @@ which over the core width of 1,924.8 um is a strip of 63.5 um, rounded up to
   registers, in their own channel's strips, each channel's read word leaves
   through a buffer at the top of its own mouth, and each write-data register
   stands at the height of its data pins in its own channel's strips. The
-  base's channels route without these channel data rules, and in the base
-  they cost the logic band timing (its first global route read -1.550 ns
-  before repair without them and -3.686 ns with them), so the base places
-  without them.
+  base's channels route without these channel data rules, and its final
+  stage read -0.946 and -0.833 ns without them against -1.515 and -2.084 ns
+  with them, so the base places without them.
 - Placement keeps no buffering from the timing-driven passes of the global
   placer. Kept, those passes left 11,679 buffers (101,552 um2) in the
   signed-off base of 879,720 um2, placed while the cells were still spread

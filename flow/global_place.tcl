@@ -49,12 +49,11 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 #
 # These channel data rules, the read gates' return below, the held tie cells and the released keep-outs apply to
 # the reduced outline only. Its pin strips are the base's less the south strip, and without the rules its global
-# route kept 970 overflowed gcells (run record Reduced outline). The base's channels route without them, and
-# there they cost timing in the logic band: the base's first global route read -1.550 ns before repair without
-# them (commit b3903d2) and -3.686 ns with the channel data (commit b98fdef), and placement's congestion estimate
-# rose from 202 to 489. At the head's flow the base's final stage read -2.084 ns on matcher nets that the global
-# router took on detours of 2 to 4.6 times their bounding box through the crowded band, such as a 274 um net
-# routed over 1,247 um (run record Closure by class).
+# route kept 970 overflowed gcells (run record Reduced outline). The base's channels route without them, and its
+# final stage read -0.946 and -0.833 ns without them (commits 16cc646 and b3903d2) against -1.515 and -2.084 ns
+# with them (b98fdef and b6bdc0f), on matcher nets that the global router took on detours of 2 to 4.6 times their
+# bounding box through the crowded logic band (run record Closure by class). The band's own cell density differs
+# by less than a point between those runs, so how the rules reach the band is not isolated.
 set channel_rules [expr {$::env(OUTLINE) eq "reduced"}]
 set core [$block getCoreArea]
 set row_step [expr {round($row_height * $dbu)}]

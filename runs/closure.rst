@@ -442,11 +442,43 @@ first round's sizing estimate reached -1.313 ns.
 
 The congestion maps of the base with and without the channel rules look
 alike at global route (both bands at 80 to 100% over most of their area),
-so the rules do not crowd the band as a whole. Their cost shows in the
-base's first global route before repair: -1.550 ns without them (b3903d2)
-against -3.686 ns with the channel data (b98fdef) and -2.942 ns with the
-held ties and soft keep-outs added (b6bdc0f), with placement's congestion
-estimate at 202 against 489. The base's channels route without the rules,
+and an odb count of cell area by region on the placed databases gives the
+logic band 55.5% of its rows without the rules (b3903d2) and 56.1% with them
+(b6bdc0f), so the rules do not crowd the band as a whole, and how they reach
+its timing is not isolated. The first global route before repair varies
+too much between runs to show it (-1.550 and -2.943 ns without the rules,
+at b3903d2 and 16cc646; -3.686 and -2.942 ns with them, at b98fdef and
+b6bdc0f). The final stage does: -0.833 and -0.946 ns without the rules,
+-1.515 and -2.084 ns with them. The base's channels route without the rules,
 which were made for the reduced outline's pin strips, so since commit
 f438b1b they apply to the reduced outline only and the base places as it
 did when it signed off.
+
+The same count on the reduced outline's eighteenth placement gives its logic
+band 889,341 um2 of rows, 92,843 um2 less than the base's, because the
+SRAM array moves north with the south edge; with the same logic the band
+stands at 61.8%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (rows, cells at placement)
+     - base b3903d2
+     - base b6bdc0f
+     - reduced, eighteenth attempt
+   * - logic band
+     - 982,184 um2, 55.5%
+     - 982,184 um2, 56.1%
+     - 889,341 um2, 61.8%
+   * - band under the notch
+     - 91,195 um2, 57.2%
+     - 91,195 um2, 57.2%
+     - 60,351 um2, 65.6%
+   * - channel mouths
+     - 33,091 um2, 65.9%
+     - 33,091 um2, 60.6%
+     - 33,091 um2, 74.8%
+   * - pin strips
+     - 134,654 um2, 69.3%
+     - 134,654 um2, 62.2%
+     - 134,654 um2, 68.8%
