@@ -11,14 +11,19 @@ file mkdir $build_dir/../backend
 
 # ROUTING RESOURCES
 # Signals stay on Metal2 to Metal5. Metal2 and Metal3 keep part of their tracks free for pin access. The kit's
-# usual 0.65 and 0.5 left 2,623 overflow over the matcher after the clock tree, and these figures left none.
+# usual 0.65 and 0.5 left 2,623 overflow over the matcher after the clock tree. With 0.45, 0.3 and 0.1 the route
+# cleared, but the logic band then stood near its reduced capacity and the router took the matcher's broadcast
+# nets on detours of 2 to 4.6 times their bounding box around it (a 274 um net over 1,247 um; run record
+# Closure by class): the reduced outline's first route read -4.674 ns before repair and the stage ended at
+# -3.282 ns. The ECO rounds' figures, 0.25, 0.15 and 0.05, on the same clock-tree database gave -1.060 ns
+# before repair and -0.559 ns at the stage's end, both routes clear (run record Reduced outline).
 # TopMetal1 is in the range with no capacity, because the router blocks Metal5 over the SRAMs when Metal5 is the
 # top of the range.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 # A route on TopMetal1 counts as overflow, so that no signal is ever left there.
 proc route_overflow {log} {
