@@ -35,9 +35,8 @@ report_stage 7_eco_start
 # pins no guide reached any more (DRT-0218, Guide is not connected to design; run record Reduced outline). Each
 # net's guides are kept here, and after the route every net that the round did not change gets its own back.
 # The nets that the round changed keep their new routes, which the router wrote 6.66 um low in the same way: each
-# of their guides moves back up onto the grid, the top row again reaching the die's edge, and each of their pins
-# is then checked to lie within a gcell of one of their guides. The base's die starts at 0, where the two grids
-# agree and nothing moves.
+# of their guides moves back up onto the grid, the top row again reaching the die's edge, and each of them is then
+# checked to join all its pins (below). The base's die starts at 0, where the two grids agree and nothing moves.
 proc grid_lines {pattern die_min die_max} {
     lassign $pattern origin count step
     return [list $origin $step $die_min $die_max]
@@ -366,37 +365,114 @@ foreach net [$block getNets] {
         lappend off_grid_after [$net getName]
     }
 }
-set outside 0
-set far {}
-foreach net $changed {
-    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+# Each changed net's guides must join every one of its pins in one connected set. A guide joins another on its own
+# layer where they touch, and one on the next layer where they overlap; a pin joins a guide that it touches. In the
+# reduced outline's first round, 32 of 1,054 changed nets had a pin of a moved cell one gcell outside its guides,
+# and one lost the top row's link between two of its pins. Such a net gets one guide on each layer from Metal1 to
+# Metal5 over its pins' bounding box widened to whole gcells, which the detailed router can always follow.
+proc touching {a b} {
+    return [expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}]
+}
+proc overlapping {a b} {
+    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+proc find_root {parents index} {
+    upvar $parents parent
+    while {$parent($index) != $index} {
+        set parent($index) $parent($parent($index))
+        set index $parent($index)
+    }
+    return $index
+}
+proc guides_join_pins {net} {
+    set boxes {}
+    set levels {}
+    foreach guide [$net getGuides] {
+        lappend boxes [$guide getBox]
+        lappend levels [[$guide getLayer] getRoutingLevel]
+    }
     set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] \
         [lmap bterm [$net getBTerms] {[lindex [$bterm getBPins] 0] getBBox}]]
-    if {[llength $pins] < 2} continue
-    foreach pin $pins {
-        set gap 1e12
-        foreach box $boxes {
-            set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
-            set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
-            set gap [expr {min($gap, max($dx, $dy))}]
-        }
-        if {$gap > 0} {
-            incr outside
-        }
-        if {$gap > $step_y} {
-            lappend far [$net getName]
-            break
+    if {[llength $pins] < 2} {
+        return 1
+    }
+    set count [llength $boxes]
+    if {!$count} {
+        return 0
+    }
+    for {set i 0} {$i < $count + [llength $pins]} {incr i} {
+        set parent($i) $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set a [lindex $boxes $i]
+            set b [lindex $boxes $j]
+            set step [expr {abs([lindex $levels $i] - [lindex $levels $j])}]
+            if {($step == 0 && [touching $a $b]) || ($step == 1 && [overlapping $a $b])} {
+                set parent([find_root parent $i]) [find_root parent $j]
+            }
         }
     }
+    for {set p 0} {$p < [llength $pins]} {incr p} {
+        set joined 0
+        for {set i 0} {$i < $count} {incr i} {
+            if {[touching [lindex $pins $p] [lindex $boxes $i]]} {
+                set parent([find_root parent [expr {$count + $p}]]) [find_root parent $i]
+                set joined 1
+            }
+        }
+        if {!$joined} {
+            return 0
+        }
+    }
+    set root [find_root parent $count]
+    for {set p 1} {$p < [llength $pins]} {incr p} {
+        if {[find_root parent [expr {$count + $p}]] != $root} {
+            return 0
+        }
+    }
+    return 1
 }
-# A changed net's pin that the router placed in the next gcell stands up to one gcell outside its guides (32 of
-# 1,054 nets in the reduced outline's first round, each a pin of a cell that legalization had moved); the detailed
-# router covers such a pin with a guide of its own. A pin farther out means guides on the wrong grid.
+proc box_guides {net} {
+    lassign $::grid_x origin_x step_x die_x0 die_x1
+    lassign $::grid_y origin_y step_y die_y0 die_y1
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach pin [concat [lmap iterm [$net getITerms] {$iterm getBBox}] \
+        [lmap bterm [$net getBTerms] {[lindex [$bterm getBPins] 0] getBBox}]] {
+        set x0 [expr {min($x0, [$pin xMin])}]
+        set y0 [expr {min($y0, [$pin yMin])}]
+        set x1 [expr {max($x1, [$pin xMax])}]
+        set y1 [expr {max($y1, [$pin yMax])}]
+    }
+    set x0 [expr {max($die_x0, $origin_x + (int($x0) - $origin_x) / $step_x * $step_x)}]
+    set y0 [expr {max($die_y0, $origin_y + (int($y0) - $origin_y) / $step_y * $step_y)}]
+    set x1 [expr {$origin_x + ((int($x1) - $origin_x) / $step_x + 1) * $step_x}]
+    set y1 [expr {$origin_y + ((int($y1) - $origin_y) / $step_y + 1) * $step_y}]
+    set x1 [expr {$die_x1 - $x1 < $step_x ? $die_x1 : $x1}]
+    set y1 [expr {$die_y1 - $y1 < $step_y ? $die_y1 : $y1}]
+    $net clearGuides
+    foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+}
+set boxed {}
+foreach net [lsort -unique $changed] {
+    if {![guides_join_pins $net]} {
+        box_guides $net
+        lappend boxed [$net getName]
+    }
+}
 puts "eco: guides put back on $restored unchanged nets, moved onto the grid on $moved changed nets; nets still off\
-    the gcell grid: [llength $off_grid_after]; pins of changed nets outside their guides: $outside, of them more\
-    than a gcell out: [llength $far] nets"
-if {[llength $off_grid_after] || [llength $far]} {
-    error "guides off the gcell grid on [lrange $off_grid_after 0 9], pins far outside guides on [lrange $far 0 9]"
+    the gcell grid: [llength $off_grid_after]; changed nets whose guides did not join their pins, given box\
+    guides: [llength $boxed] [lrange $boxed 0 9]"
+if {[llength $off_grid_after]} {
+    error "guides off the gcell grid on [lrange $off_grid_after 0 9]"
+}
+foreach name $boxed {
+    if {![guides_join_pins [$block findNet $name]]} {
+        error "box guides of $name do not join its pins"
+    }
 }
 
 # DETAILED ROUTE
