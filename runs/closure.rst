@@ -482,3 +482,71 @@ stands at 61.8%:
      - 134,654 um2, 69.3%
      - 134,654 um2, 62.2%
      - 134,654 um2, 68.8%
+
+Congestion at global route, both outlines
+-----------------------------------------
+
+The global-route stage draws its congestion map with flow/backend_images.tcl;
+the pictures below are those maps, shrunk with ImageMagick (``convert
+-resize 600x600 -colors 64``). Each map shows demand against the capacity
+left after that run's layer adjustments, so a run with a smaller reserve has
+more capacity under the same colours. The first route's table (usage and
+share of that capacity; 0 overflow in all four):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - total
+   * - base b6bdc0f, reserve 0.45, 0.3, 0.1
+     - 115,295, 68.77%
+     - 190,914, 59.98%
+     - 138,282, 49.89%
+     - 182,294, 27.89%
+     - 626,785, 44.24%
+   * - base 454915b, reserve 0.25, 0.15, 0.05
+     - 148,252, 62.86%
+     - 207,978, 52.74%
+     - 116,089, 39.48%
+     - 140,941, 20.29%
+     - 613,260, 37.88%
+   * - reduced 7c585a0 (eighteenth attempt), reserve 0.45, 0.3, 0.1
+     - 111,845, 72.82%
+     - 187,246, 64.11%
+     - 143,467, 56.58%
+     - 203,408, 32.82%
+     - 645,966, 48.97%
+   * - reduced 454915b, reserve 0.25, 0.15, 0.05
+     - 141,553, 65.54%
+     - 200,901, 55.55%
+     - 114,336, 42.51%
+     - 140,090, 21.28%
+     - 596,880, 39.66%
+
+.. figure:: congestion_base_b6bdc0f.png
+
+   Base at b6bdc0f: the logic band at 80 to 100% of its adjusted capacity
+   over most of its area, the channels' mouths and strips lighter.
+
+.. figure:: congestion_base_454915b.png
+
+   Base at 454915b (channel data rules off, smaller reserve).
+
+.. figure:: congestion_reduced_7c585a0.png
+
+   Reduced outline, eighteenth attempt: the band 64.26 um lower than the
+   base's and fuller.
+
+.. figure:: congestion_reduced_454915b.png
+
+   Reduced outline at 454915b (smaller reserve).
+
+In both outlines the smaller reserve moves wire from Metal4 and Metal5 to
+Metal2 and Metal3 and cuts the total by 2 to 8%: the nets no longer go round
+the band. The estimate before repair moved from -2.942 to -1.156 ns in the
+base and from -4.674 to -1.060 ns in the reduced outline, and the stage
+ended at -0.059 ns and -0.559 ns (``sb22b``, ``sb22r``).
