@@ -549,4 +549,4 @@ In both outlines the smaller reserve moves wire from Metal4 and Metal5 to
 Metal2 and Metal3 and cuts the total by 2 to 8%: the nets no longer go round
 the band. The estimate before repair moved from -2.942 to -1.156 ns in the
 base and from -4.674 to -1.060 ns in the reduced outline, and the stage
-ended at -0.059 ns and -0.559 ns (``sb22b``, ``sb22r``).
+ended at -0.059 ns and -0.559 ns (``sb22b``, ``sb22r``). The base's two runs also differ in the channel data rules, which 454915b leaves off in the base, so its gain is not the reserve's alone; the base's run at f438b1b (rules off, larger reserve, ``sb21b``) read -1.550 ns before repair and -1.233 ns at the stage's end.
