@@ -144,6 +144,8 @@ global_connect
 # ELECTRICAL LIMITS BY SIZING
 # Each driver over a slew or capacitance limit is resized to at least twice its drive strength, within its
 # function. Sizing keeps every net and its extracted wire.
+# The violator list leaves out a pin whose slack is negative by less than OpenSTA's tolerance, so the worst pin of
+# each check and corner is read as well (flow/backend_report.tcl).
 proc limit_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits
@@ -152,6 +154,16 @@ proc limit_violators {} {
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
             lappend pins $name
+        }
+    }
+    foreach check {slew capacitance} {
+        foreach corner {slow fast} {
+            sta::redirect_string_begin
+            report_check_types -max_$check -corner $corner -verbose
+            set worst [sta::redirect_string_end]
+            if {[regexp {Pin (\S+)} $worst -> name] && [string match *VIOLATED* $worst]} {
+                lappend pins $name
+            }
         }
     }
     return [lsort -unique $pins]
