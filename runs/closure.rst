@@ -550,3 +550,51 @@ Metal2 and Metal3 and cuts the total by 2 to 8%: the nets no longer go round
 the band. The estimate before repair moved from -2.942 to -1.156 ns in the
 base and from -4.674 to -1.060 ns in the reduced outline, and the stage
 ended at -0.059 ns and -0.559 ns (``sb22b``, ``sb22r``). The base's two runs also differ in the channel data rules, which 454915b leaves off in the base, so its gain is not the reserve's alone; the base's run at f438b1b (rules off, larger reserve, ``sb21b``) read -1.550 ns before repair and -1.233 ns at the stage's end.
+
+Base at f438b1b: one clean run, one pin over
+--------------------------------------------
+
+``make signoff`` of the base from a clean checkout of commit f438b1b (the
+channel data rules off in the base, the global-route stage's larger reserve),
+empty build folder, 7 threads (``sb21b``; its ECO rounds and sign-off ran at
+nice 10 beside the runs below). Its placement repeated the signed-off base's
+(placed WNS -0.620 ns, 525 hold buffers at the tree); the global-route stage
+then also buffered 19 single-size gates and ended at -1.233 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - end of the global-route stage (slow)
+     - -1.233 ns, TNS -7.647 ns; hold +0.010 ns
+   * - detailed route
+     - 34,585 violations at the first iteration, 0 at the end
+   * - final stage, before the ECO rounds
+     - -1.441 ns, TNS -6.795 ns; hold -0.107 ns (slow), -0.104 ns (fast);
+       20 slew and 13 capacitance violations; 796,168 um2
+   * - first round
+     - repair estimate -1.207 ns, 649 nets routed again, 0 router
+       violations; final stage -0.472 ns, hold +0.031 ns, 0 slew and 0
+       capacitance violations by the flow's count
+   * - second round
+     - sizing only, estimate +0.059 ns, 4 nets routed again; final stage
+       +0.040 ns, hold +0.031 ns, 0 and 0; the rounds stopped
+   * - sign-off
+     - ``SIGNOFF FAIL codling_bhd-base (not signed off): 28 passed; failed:
+       electrical``
+
+The one failure::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_mask_memory.u_macro/A_DOUT[33] 64.27 fF (at most 64)
+
+Setup +0.0399 ns, hold +0.0306 ns, 62.5 mW, static IR drop 0.05% on VDD and
+0.09% on VSS, 798,271 um2 at 55.0% (floorplan check), DRC (1,963 s), LVS,
+clocks, routing and the rest passed, and so did scan shift, the four-state
+reset, port-register clocks, TopMetal2 and the floorplan check. The flow's
+own extraction read the same pin at 64.27 fF, but OpenSTA's violator list
+leaves out a slack this close to zero, so the final stage counted 0
+capacitance violations and the rounds stopped one round early. Commit
+11dadf5 counts such a pin in the stage reports and in the round's violator
+list (on this run's final stage the count becomes 1); it came after the
+runs below had started, which therefore do not have it.
