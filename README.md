@@ -7,7 +7,7 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline is signed off on the current RTL by `make signoff`: `SIGNOFF PASS` in 29 checks, with setup +0.003 ns and hold +0.031 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass. Its stages up to the final one ran from a clean checkout of commit b3903d2, and its ECO rounds, sign-off and own checks at commit f9be7e6 in the same folder, so it is not one clean run of one commit. The reduced outline is routed for the first time but not signed off.** Its eighteenth attempt (commit 7c585a0) cleared both global routes and detailed routing with 0 router and 0 antenna violations; before the ECO rounds it misses setup by 2.750 ns and hold by 0.147 ns, and a full `signoff run` of that database ended `SIGNOFF FAIL` with 26 checks passed (DRC, LVS, IR, routing and antennas among them) and slack, clocks and electrical failed. Its first ECO round stopped in the router (DRT-0218) (run record Reduced outline). Release 1.0 is not made, because it needs both outlines signed off.
+**Status: the base outline is signed off only by an earlier run that is not one clean run of one commit (`SIGNOFF PASS` in 29 checks, setup +0.003 ns, hold +0.031 ns; stages at b3903d2, ECO rounds and sign-off at f9be7e6). The reduced outline is not signed off.** A clean `make signoff` of the base at commit f438b1b (channel data rules off in the base) ended `SIGNOFF FAIL` with 28 checks passed and one failed: electrical, on one SRAM read-data pin at 64.27 fF for its 64 fF limit, which the flow's violator count had left out (fixed at commit 11dadf5); its setup (+0.040 ns), hold (+0.031 ns), IR, DRC and LVS passed (run record Closure by class, Base at f438b1b). The global-route stage's reserve was found to cause the matcher's long detours: with the ECO rounds' smaller layer adjustments (commit 0e580ef) the reduced outline's global-route stage ends at -0.559 ns instead of -3.282 ns and the base's at -0.059 ns. The reduced outline's ECO rounds stopped on DRT-0218 because the global router rewrote every guide 6.66 um low on the reduced die; the round now keeps and restores the guides (commits ac18f80, 454915b). Clean `make signoff` runs of both outlines at commit 454915b were in detailed routing when this was written (run record Reduced outline, Twentieth attempt). Release 1.0 is not made, because it needs both outlines signed off.
 
 ![Routed layout, base outline, signed off on the current RTL: SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
