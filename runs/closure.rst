@@ -598,3 +598,61 @@ capacitance violations and the rounds stopped one round early. Commit
 11dadf5 counts such a pin in the stage reports and in the round's violator
 list (on this run's final stage the count becomes 1); it came after the
 runs below had started, which therefore do not have it.
+
+Base signed off from one clean run at 454915b
+---------------------------------------------
+
+``make signoff`` of the base from a clean checkout of commit 454915b (channel
+data rules off in the base, the global-route stage's smaller reserve, the
+ECO round's guide fix), empty build folder, 7 threads (``sb22b``), beside
+the reduced outline's run and the base's run at f438b1b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - placement, clock tree (slow)
+     - as at f438b1b (placed -0.620 ns; tree -1.012 ns, 525 hold buffers)
+   * - first global route, estimate before repair (slow)
+     - 0 overflow at 37.88%, -1.156 ns
+   * - end of the global-route stage
+     - -0.059 ns, TNS -0.134 ns; hold +0.101 ns (slow); 9 single-size gates
+       buffered
+   * - detailed route
+     - 51,405 violations at the first iteration, 0 after 16; two antenna
+       rounds; 0 router and 0 antenna violations
+   * - final stage, before the ECO rounds
+     - -0.166 ns, TNS -0.444 ns; hold -0.086 ns (slow), -0.077 ns (fast);
+       3 slew and 1 capacitance violations; 793,644 um2
+   * - first round
+     - estimate +0.051 ns, 485 nets routed again; final stage -0.223 ns,
+       hold +0.065 ns (slow) and +0.009 ns (fast), 0 slew and 0 capacitance
+   * - second round
+     - sizing only, estimate +0.020 ns, 6 nets routed again; final stage
+       +0.018 ns; the rounds stopped
+   * - sign-off (``signoff run --record``)
+     - ``SIGNOFF PASS codling_bhd-base: 29 passed; not applicable: frozen,
+       rebuilt, levels, faults, record``
+   * - own checks
+     - scan shift through the 8 chains, four-state reset, port-register
+       clocks in both modes and corners, TopMetal2, floorplan on the final
+       database: 6 passed, 0 failed
+
+Sign-off's figures (runs/signoff.csv, written by ``signoff run --record``)::
+
+   setup_slack_ns=0.01832 hold_slack_ns=0.00922 power_mw=61.837 cell_area_um2=7.9553e+05 wire_length_um=4.6129e+06
+
+Static IR drop 0.03% on VDD and 0.10% on VSS; DRC 1,938 s (without density,
+SRAMs as black boxes); LVS 522 s; utilization 54.8% (795,529 um2) by the
+floorplan check. The whole run took 3 h 15 min of wall-clock time (synthesis
+to the global-route stage 18 min, detailed route 107 min beside two other
+8-thread routes, ECO rounds 25 min, sign-off 32 min, own checks 12 min).
+
+The first round moved the worst path by 0.27 ns against its estimate
+(+0.051 to -0.223 ns), the second by 2 ps. The first round's repair counts
+each resized cell's old extracted wire, and its 485 rerouted nets then took
+other routes. Hold at the fast corner is the thinnest figure, +0.009 ns at
+an SRAM data input; the round repairs hold to 0.03 ns in its own estimate.
+Commit 11dadf5 (stage reports and the round count limit pins under
+OpenSTA's tolerance) came after this run and is not in it.
