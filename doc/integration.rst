@@ -18,14 +18,15 @@ database in its own build folder. Hand-off figures are those of ``make
 check-handoff`` on those views, which passed all 11 of its steps.
 
 Those views are of the RTL before each channel's read gates were kept as a
-module of their own. The current RTL's base was signed off later by ``make
-signoff`` (stages from a clean checkout of commit b3903d2, ECO rounds and
-sign-off at f9be7e6; run records, Closure by class, Rebuild of the current
-RTL), and ``make check-handoff`` passed all 11 steps on its views, with the
-largest difference between the models and the block 1.5 ps. The tables
-below have not been written again from those views. The figures that the
-check printed for the current views, as the models give them at the
-functional mode's corners, are:
+module of their own. The current RTL's base is signed off by ``make
+signoff`` from a clean checkout of commit 454915b (run record Closure by
+class, Base signed off from one clean run at 454915b), and ``make handoff``
+and ``make check-handoff`` in that run's folder wrote its views and passed
+all 11 steps on them, with the largest difference between the models and
+the block 1.8 ps (``output_max`` at ``trig_data[3]``). The tables below have
+not been written again from those views. The figures that the check printed
+for the current views, as the models give them at the functional mode's
+corners, are:
 
 .. list-table::
    :header-rows: 1
@@ -35,32 +36,35 @@ functional mode's corners, are:
      - typical
      - fast
    * - clock tree arc, rising, min to max
-     - 1.868 to 2.448 ns
-     - 1.219 to 1.674 ns
-     - 0.855 to 1.234 ns
+     - 1.841 to 2.246 ns
+     - 1.197 to 1.497 ns
+     - 0.844 to 1.080 ns
    * - input port registers' clock latency
-     - 1.987 to 2.146 ns
-     - 1.296 to 1.425 ns
-     - 0.916 to 1.026 ns
+     - 1.958 to 2.124 ns
+     - 1.272 to 1.403 ns
+     - 0.895 to 1.004 ns
    * - near setup, hold (near_valid, near_data[34])
-     - 1.349, 1.488 ns
-     - 0.662, 0.993 ns
-     - 0.278, 0.728 ns
-   * - far setup, hold (far_valid, far_data[25])
-     - 1.000, 1.448 ns
-     - 0.461, 0.969 ns
-     - 0.165, 0.715 ns
-   * - hit setup, hold (hit_valid, hit_data and hit_config)
-     - 1.956, 1.471 ns
-     - 1.029, 0.965 ns
-     - 0.529, 0.707 ns
-   * - trigger word clock to output, max (trig_data[2])
-     - 2.965 ns
-     - 1.883 ns
-     - 1.280 ns
+     - 1.202, 1.460 ns
+     - 0.582, 0.969 ns
+     - 0.233, 0.707 ns
+   * - far setup, hold (far_valid; far_data[24] slow, far_data[52] typical and fast)
+     - 0.970, 1.436 ns
+     - 0.453, 0.972 ns
+     - 0.167, 0.719 ns
+   * - hit setup, hold (hit_valid, hit_data[23])
+     - 2.145, 1.470 ns
+     - 1.191, 0.957 ns
+     - 0.660, 0.687 ns
+   * - trigger word clock to output, max (trig_data[5] slow, trig_data[2] typical and fast)
+     - 2.836 ns
+     - 1.800 ns
+     - 1.227 ns
 
-In the current base's sign-off the static IR drop was 0.037% on VDD and
-0.092% on VSS at 62.7 mW, and the port skew 0.095 ns at the slow corner.
+In that sign-off the static IR drop was 0.03% on VDD and 0.10% on VSS at
+61.8 mW. The port registers' clock insertion (scripts/port_clocks.tcl, 235
+registers) ran from 2.384 to 2.558 ns at the slow corner (skew 0.174 ns)
+and from 1.031 to 1.145 ns at the fast corner (skew 0.114 ns), in both
+modes.
 
 The reduced outline is routed but not signed off. Its views can be built
 (``make OUTLINE=reduced handoff``) from the final stage of its eighteenth
