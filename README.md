@@ -64,8 +64,8 @@ lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it took 13 minutes and gave `4 passed,
-0 failed` (commit 5044bdc). Outside this workspace the lock check has no
+fresh clone with an empty HOME it gave `4 passed, 0 failed` at commit
+826498e (run beside the reduced outline's detailed route). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -135,8 +135,10 @@ the IHP SG13G2 kit.
   (run record Closure by class).
 - Hand-off views of the reduced outline come from its eighteenth attempt's
   unsigned final stage (`make check-handoff` passed 11 of 11 on them); they
-  are not signed-off views. The base's views are being rebuilt from the
-  database signed off at 454915b.
+  are not signed-off views. The base's views were built from its database
+  signed off at 454915b, and `make check-handoff` passed 11 of 11 on them
+  (largest model-against-block difference 1.8 ps); they are built, not
+  committed, and no chip-level run has read them.
 - Findings F2 to F5 and F9 of the floorplan review and G1, G3 to G5 and G7
   of the review of the channel rules are open; G2 is fixed in part and G6
   fixed (design review).
