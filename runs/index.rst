@@ -450,3 +450,35 @@ corner (hold).
      - 0 at the first route, 0 after repair
      - not routed
      - 57.6% at placement
+   * - base, channel data rules off in the base, commit f438b1b, clean make signoff (Closure by class, Base at f438b1b)
+     - sign-off: SIGNOFF FAIL, 28 passed, electrical failed on one pin (A_DOUT[33], 64.27 fF for 64)
+     - +0.040 (sign-off; -1.441 at the final stage before the rounds)
+     - 0.000
+     - +0.031
+     - 0 at both routes
+     - DRC (1,963 s) and LVS pass
+     - 798,271 um2, 55.0%
+   * - reduced, first ECO round with the guide fix, eighteenth attempt's folder, round script of ac18f80 and 0e580ef (Reduced outline, ECO round guides)
+     - first ECO round, stopped twice: pins of 32 changed nets outside their guides; then DRT-0218 on one net
+     - -2.151 (round's estimate)
+     - -6.178
+     - +0.030 (round's estimate)
+     - not read
+     - not routed
+     - not read
+   * - reduced, twentieth attempt: global-route stage with the ECO rounds' reserve, on the eighteenth attempt's clock-tree database (Reduced outline, Twentieth attempt)
+     - global-route stage only
+     - -0.559 (end of the global-route stage; -1.060 before repair)
+     - -0.652
+     - +0.046 (fast)
+     - 0 at the first route, 0 after repair
+     - not routed
+     - as the eighteenth attempt at placement
+   * - base, commit 454915b, clean make signoff (Closure by class, Base signed off from one clean run at 454915b)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6
+     - +0.018 (sign-off; -0.166 at the final stage before the rounds)
+     - 0.000
+     - +0.009
+     - 0 at both routes
+     - DRC (1,938 s) and LVS pass
+     - 795,529 um2, 54.8%
