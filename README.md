@@ -114,7 +114,10 @@ the IHP SG13G2 kit.
   Reduced outline). Its clean `make OUTLINE=reduced signoff` at 454915b
   (`sb22r`) ended its global-route stage at -0.559 ns with both routes
   clear, and its detailed route was converging slowly when this was written
-  (54,998 violations at the first iteration, 103 after fifteen). Its last
+  (54,998 violations at the first iteration, 95 in the sixteenth, up to 25
+  minutes an iteration; the rest mostly Metal2 shorts in the logic band and
+  Metal5 spacing at the mouths), so it cannot reach sign-off within this
+  session's runs. Its last
   sign-off figures are the eighteenth attempt's, before any ECO round: setup
   -2.750 ns, hold -0.147 ns at SRAM data inputs, 59 slew and 25 capacitance
   pins, 2 clock pins at 284.5 ps.
