@@ -344,3 +344,86 @@ now.
 The pin rules hold between the outlines on those databases: all 184 west,
 north, notch and east pins are identical in box and layer, and the 35 south
 pins keep their order and move up by exactly 64.26 um.
+
+Floorplan rules by outline and the global-route reserve
+-------------------------------------------------------
+
+The changes of commits f438b1b and 0e580ef (channel data rules for the
+reduced outline only, a smaller global-route reserve) were read against the
+requirements by a reviewer who had no part in them, after the first runs
+with them had started, with the base's signed-off database and the reduced
+outline's run at 454915b at hand. The review came after those long runs,
+not before them, as the flow's practice asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - high
+     - The smaller reserve slows the reduced outline's detailed route:
+       54,998 violations at the first iteration and 70 at the seventeenth,
+       three hours in, against 0 after 2 h 4 min with the larger reserve
+       (eighteenth attempt); the base needed 16 iterations instead of 7.
+       225 of the 327 violations after the tenth iteration are Metal2 in
+       the logic band.
+     - Open. A larger Metal2 reserve keeps most of the timing gain: with
+       Metal2 at 0.35 (Metal3 0.15, above 0.05) the reduced outline's
+       first route read -1.142 ns before repair against -1.060 ns at 0.25
+       and -4.674 ns at the old figures, Metal2 at 68.86% of its capacity
+       (``exp_adj2``); its detailed route was not run.
+     - reduced at 454915b (``sb22r``); ``exp_adj2``
+   * - H2
+     - medium
+     - The read-word buffers stand in rows 2 to 9 below the array's top
+       (y = 824.0 to 850.5 um, the SRAM top edge at 856.3 um), so their
+       outputs run over the SRAMs on Metal5 into the supply vias: every
+       Metal5 violation of the reduced route is a ``channel_read_*`` net
+       against VDD or VSS (175 after the fifth iteration, 88 after the
+       tenth).
+     - Open. Place the buffers in the first rows above the array, at
+       their channel's x.
+     - reduced at 454915b, 5_2_route reports
+   * - H3
+     - medium
+     - The reason given for placing the base without the channel data
+       rules rests on four final stages (-0.946 and -0.833 ns without,
+       -1.515 and -2.084 ns with), but the base at f438b1b, without them,
+       read -1.441 ns, and the detours named as the cause are what the
+       smaller reserve removes; the base has not run with the rules at the
+       smaller reserve. The failures the rules bring to the base are hold
+       at the SRAM data inputs (-0.134 ns at bank 3's ``A_DIN[1]``) and
+       read-data capacitance (bank 0's ``A_DOUT[63]`` at 167.5 fF).
+     - Open. The run records give the f438b1b figure; the base places
+       without the rules because it signs off that way (454915b), and a
+       base run with the rules at the smaller reserve is not made.
+     - base at f438b1b, b6bdc0f, 454915b (run record Closure by class)
+   * - H4
+     - medium
+     - CI builds the base only, so the reduced-only placement code (the
+       256-register and 256-buffer counts, the read-gate return, the held
+       ties, the keep-out release) and the reduced outline's floorplan
+       check no longer run in CI.
+     - Open. Add the reduced outline's placement and floorplan check to
+       the CI target (about 7 minutes of placement).
+     - CI at 826498e
+   * - H5
+     - low
+     - Placement's congestion estimate still uses the adjustments 0.65,
+       0.5 and 0.15, so it predicts a router that no stage runs.
+     - Open. Use the global-route stage's figures.
+     - 3_place report
+
+The reviewer found no fault in the floorplan's area figures (the reduced
+outline at 48.05%), in the pin plan of both outlines at 454915b (184 pins
+identical, 35 south pins in order and 64.26 um higher), or in the channel
+track counts: the worst row cut carries 205 to 274 nets against 271
+tracks in a bank channel and 367 in the mask channel at the smaller reserve.
+At the end of the reduced outline's global-route stage the worst path
+(-0.56 ns, ``u_config.count_word[22]`` to ``packet_discard``) runs through
+about 40 ``rebuffer*`` buffers within 25 by 45 um; that chain is open.
