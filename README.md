@@ -142,7 +142,11 @@ the IHP SG13G2 kit.
   signed off at 454915b, and `make check-handoff` passed 11 of 11 on them
   (largest model-against-block difference 1.8 ps); they are built, not
   committed, and no chip-level run has read them.
-- Findings F2 to F5 and F9 of the floorplan review and G1, G3 to G5 and G7
-  of the review of the channel rules are open; G2 is fixed in part and G6
-  fixed (design review).
+- Findings F2 to F5 and F9 of the floorplan review, G1, G3 to G5 and G7
+  of the review of the channel rules, and H1 to H5 of the review of the
+  rules by outline and the global-route reserve are open; G2 is fixed in
+  part and G6 fixed (design review). H1: the smaller reserve slows the
+  reduced outline's detailed route on Metal2 in the band; a Metal2 reserve
+  of 0.35 kept the first route at -1.142 ns (against -1.060 ns) and has not
+  been routed. H4: CI no longer runs the reduced-only placement code.
 - At sign-off DRC does not check density, and the GDS has no metal fill.
