@@ -656,3 +656,17 @@ other routes. Hold at the fast corner is the thinnest figure, +0.009 ns at
 an SRAM data input; the round repairs hold to 0.03 ns in its own estimate.
 Commit 11dadf5 (stage reports and the round count limit pins under
 OpenSTA's tolerance) came after this run and is not in it.
+
+``signoff run --release`` on the same database and views, in a folder of its
+own in the same run folder, at the same commit, compared the recorded
+figures as well::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS codling_bhd-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+(DRC 772 s, LVS 780 s.) ``make handoff`` and ``make check-handoff`` in that
+folder wrote the hand-off views from the signed-off database and passed 11
+of 11, with the largest difference between the models and the block 1.8 ps
+(``output_max`` at ``trig_data[3]``). ``make compare-pins`` between that
+database and the reduced outline's global-route stage at the same commit
+passed (excerpt in runs/pin_comparison_454915b.txt).

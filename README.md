@@ -7,7 +7,7 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline is signed off from one clean `make signoff` at commit 454915b: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6). The reduced outline is not signed off.** Its clean `make OUTLINE=reduced signoff` at the same commit had ended its global-route stage at -0.559 ns (against -3.282 ns before the stage's smaller reserve, commit 0e580ef) and was still in detailed routing when this was written (run record Reduced outline, Twentieth attempt). The reduced outline's ECO rounds had stopped on DRT-0218 because the global router rewrote every guide 6.66 um low on the reduced die; the round now keeps and restores the guides (commits ac18f80, 454915b). Release 1.0 is not made, because it needs both outlines signed off.
+**Status: the base outline is signed off from one clean `make signoff` at commit 454915b: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6); `signoff run --release` on the same database passed 30 checks with the recorded figures compared (record 19 of 19). The reduced outline is not signed off.** Its clean `make OUTLINE=reduced signoff` at the same commit had ended its global-route stage at -0.559 ns (against -3.282 ns before the stage's smaller reserve, commit 0e580ef) and was still in detailed routing when this was written (run record Reduced outline, Twentieth attempt). The reduced outline's ECO rounds had stopped on DRT-0218 because the global router rewrote every guide 6.66 um low on the reduced die; the round now keeps and restores the guides (commits ac18f80, 454915b). Release 1.0 is not made, because it needs both outlines signed off.
 
 ![Routed layout, base outline, signed off at 454915b (scripts/layout_picture.tcl, shrunk with ImageMagick): SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
