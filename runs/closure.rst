@@ -669,4 +669,4 @@ folder wrote the hand-off views from the signed-off database and passed 11
 of 11, with the largest difference between the models and the block 1.8 ps
 (``output_max`` at ``trig_data[3]``). ``make compare-pins`` between that
 database and the reduced outline's global-route stage at the same commit
-passed (excerpt in runs/pin_comparison_454915b.txt).
+passed; an excerpt of its table is committed with the run records.
