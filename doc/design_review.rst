@@ -375,8 +375,9 @@ not before them, as the flow's practice asks.
      - Open. A larger Metal2 reserve keeps most of the timing gain: with
        Metal2 at 0.35 (Metal3 0.15, above 0.05) the reduced outline's
        first route read -1.142 ns before repair against -1.060 ns at 0.25
-       and -4.674 ns at the old figures, Metal2 at 68.86% of its capacity
-       (``exp_adj2``); its detailed route was not run.
+       and -4.674 ns at the old figures, Metal2 at 68.86% of its capacity,
+       and the stage ended at -0.538 ns against -0.559 ns (``exp_adj2``);
+       its detailed route had not ended when this was written.
      - reduced at 454915b (``sb22r``); ``exp_adj2``
    * - H2
      - medium
