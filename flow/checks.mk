@@ -74,6 +74,8 @@ signoff: $(FINAL_VIEWS)
 	test $$failed -eq 0
 
 # CI
+# The reduced outline's own placement rules (channel data, read-gate return, held ties, released keep-outs) run in
+# its outline only, so CI places it too.
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 CI_EARLY = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --early $(BUILD)/3_place.odb --out build/signoff/early
 
@@ -83,5 +85,6 @@ ci:
 	$(call STEP,flow through global placement,$(MAKE) --no-print-directory check-place); \
 	$(call STEP,signoff early,$(call SIGNOFF_VERDICT,$(CI_EARLY),ci_early,PASS|OPEN|PARTIAL)); \
 	$(call STEP,floorplan check,$(MAKE) --no-print-directory check-floorplan); \
+	$(call STEP,reduced outline through global placement,$(MAKE) --no-print-directory OUTLINE=reduced check-place check-floorplan); \
 	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/ci_summary.txt; \
 	test $$failed -eq 0
