@@ -148,6 +148,6 @@ the IHP SG13G2 kit.
   part and G6 fixed (design review). H1: the smaller reserve slows the
   reduced outline's detailed route on Metal2 in the band; a Metal2 reserve
   of 0.35 kept the first route at -1.142 ns (against -1.060 ns) and the
-  stage's end at -0.538 ns (against -0.559 ns); its detailed route had not
-  ended when this was written. H4: CI no longer runs the reduced-only placement code.
+  stage's end at -0.538 ns (against -0.559 ns); its detailed route was
+  stopped in its first iteration, so its convergence is not known. H4: CI no longer runs the reduced-only placement code.
 - At sign-off DRC does not check density, and the GDS has no metal fill.
