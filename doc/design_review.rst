@@ -411,9 +411,9 @@ not before them, as the flow's practice asks.
        256-register and 256-buffer counts, the read-gate return, the held
        ties, the keep-out release) and the reduced outline's floorplan
        check no longer run in CI.
-     - Open. Add the reduced outline's placement and floorplan check to
-       the CI target (about 7 minutes of placement).
-     - CI at 826498e
+     - Fixed. CI places the reduced outline and runs its floorplan check
+       (commit 73b6c08); from a fresh clone it gave 5 passed, 0 failed.
+     - CI at 73b6c08
    * - H5
      - low
      - Placement's congestion estimate still uses the adjustments 0.65,

@@ -63,9 +63,11 @@ bash .ci/run
 lock, design, bench, mutants and coverage, the flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
-and the floorplan check. It ends with a line `N passed, N failed`. From a
-fresh clone with an empty HOME it gave `4 passed, 0 failed` at commit
-826498e (run beside the reduced outline's detailed route). Outside this workspace the lock check has no
+the floorplan check, and the reduced outline through global placement with
+its floorplan check. It ends with a line `N passed, N failed`. From a fresh
+clone with an empty HOME it gave `5 passed, 0 failed` at commit 73b6c08 in
+about 28 minutes, beside the reduced outline's detailed route (the reduced
+outline's placement step took 712 s). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -143,11 +145,11 @@ the IHP SG13G2 kit.
   (largest model-against-block difference 1.8 ps); they are built, not
   committed, and no chip-level run has read them.
 - Findings F2 to F5 and F9 of the floorplan review, G1, G3 to G5 and G7
-  of the review of the channel rules, and H1 to H5 of the review of the
+  of the review of the channel rules, and H1 to H3 and H5 of the review of the
   rules by outline and the global-route reserve are open; G2 is fixed in
   part and G6 fixed (design review). H1: the smaller reserve slows the
   reduced outline's detailed route on Metal2 in the band; a Metal2 reserve
   of 0.35 kept the first route at -1.142 ns (against -1.060 ns) and the
   stage's end at -0.538 ns (against -0.559 ns); its detailed route was
-  stopped in its first iteration, so its convergence is not known. H4: CI no longer runs the reduced-only placement code.
+  stopped in its first iteration, so its convergence is not known. H4 (CI did not run the reduced-only placement code) is fixed at 73b6c08.
 - At sign-off DRC does not check density, and the GDS has no metal fill.
