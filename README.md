@@ -7,7 +7,7 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline is signed off from one clean `make signoff` at commit 454915b: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6); `signoff run --release` on the same database passed 30 checks with the recorded figures compared (record 19 of 19). The reduced outline is not signed off.** Its clean `make OUTLINE=reduced signoff` at the same commit had ended its global-route stage at -0.559 ns (against -3.282 ns before the stage's smaller reserve, commit 0e580ef) and was still in detailed routing when this was written (run record Reduced outline, Twentieth attempt). The reduced outline's ECO rounds had stopped on DRT-0218 because the global router rewrote every guide 6.66 um low on the reduced die; the round now keeps and restores the guides (commits ac18f80, 454915b). Release 1.0 is not made, because it needs both outlines signed off.
+**Status: the base outline is signed off from one clean `make signoff` at commit 454915b: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6); `signoff run --release` on the same database passed 30 checks with the recorded figures compared (record 19 of 19). The reduced outline is not signed off.** Its clean `make OUTLINE=reduced signoff` at the same commit ended its global-route stage at -0.559 ns (against -3.282 ns before the stage's smaller reserve, commit 0e580ef), routed clean, and reached its final stage at -0.439 ns setup and -0.024 ns hold; its first ECO round was routing when this was written (run record Reduced outline, Twentieth attempt). The reduced outline's ECO rounds had stopped on DRT-0218 because the global router rewrote every guide 6.66 um low on the reduced die; the round now keeps and restores the guides (commits ac18f80, 454915b). Release 1.0 is not made, because it needs both outlines signed off.
 
 ![Routed layout, base outline, signed off at 454915b (scripts/layout_picture.tcl, shrunk with ImageMagick): SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
@@ -33,8 +33,8 @@ Records are in runs/, under the titles named in the last column.
 
 | target | required | base | reduced | run |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.018 ns | -2.750 ns at sign-off before the ECO rounds (55 endpoints, TNS -31.49 ns), on a single-size gate driving a long wire; -0.559 ns at the end of the global-route stage at 454915b | Closure by class, Reduced outline |
-| hold, fast and slow corners | >= 0 | sign-off +0.009 ns (fast, SRAM data input) | -0.147 ns before the ECO rounds (22 endpoints at the fast corner), at SRAM data inputs | Closure by class, Reduced outline |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.018 ns | -2.750 ns at sign-off before the ECO rounds (55 endpoints, TNS -31.49 ns), on a single-size gate driving a long wire; -0.439 ns at the final stage before the ECO rounds at 454915b | Closure by class, Reduced outline |
+| hold, fast and slow corners | >= 0 | sign-off +0.009 ns (fast, SRAM data input) | -0.147 ns before the ECO rounds (22 endpoints at the fast corner), at SRAM data inputs; -0.024 ns at the final stage at 454915b | Closure by class, Reduced outline |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | same SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
 | port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port-register skew 0.174 ns (slow) | sign-off sdc, constrained and exceptions pass before the ECO rounds | Closure by class, Reduced outline |
 | latency | <= 8 cycles | 8 (bench_latency_cycles) | same RTL | Closure by class |
@@ -115,14 +115,13 @@ the IHP SG13G2 kit.
 - The reduced outline is not signed off (signoff/pending, run record
   Reduced outline). Its clean `make OUTLINE=reduced signoff` at 454915b
   (`sb22r`) ended its global-route stage at -0.559 ns with both routes
-  clear, and its detailed route was converging slowly when this was written
-  (54,998 violations at the first iteration, 95 in the sixteenth, up to 25
-  minutes an iteration; the rest mostly Metal2 shorts in the logic band and
-  Metal5 spacing at the mouths), so it cannot reach sign-off within this
-  session's runs. Its last
-  sign-off figures are the eighteenth attempt's, before any ECO round: setup
-  -2.750 ns, hold -0.147 ns at SRAM data inputs, 59 slew and 25 capacitance
-  pins, 2 clock pins at 284.5 ps.
+  clear, routed to 0 router and 0 antenna violations after 32 iterations
+  (4 h 29 min, Metal2 in the band and Metal5 at the mouths were the last
+  to clear), and reached its final stage at -0.439 ns setup and -0.024 ns
+  hold. Its first ECO round routed past the guides without DRT-0218 for
+  the first time (estimate -0.323 ns) and was still routing when this was
+  written; its worst path runs through a chain of about 40 `rebuffer*`
+  buffers that the round's sizing cannot shorten.
 - Base and reduced outline are not yet signed off at one commit, and
   release 1.0 is not made.
 - The base's hold margin at sign-off is 9 ps (fast corner, an SRAM data
