@@ -482,3 +482,11 @@ corner (hold).
      - 0 at both routes
      - DRC (1,938 s) and LVS pass
      - 795,529 um2, 54.8%
+   * - reduced, commit 454915b, clean make OUTLINE=reduced signoff (Reduced outline, Twentieth attempt)
+     - first ECO round, routing when recorded (no DRT-0218)
+     - -0.439 (final stage before the rounds; -0.559 at the end of the global-route stage)
+     - -1.912
+     - -0.020 (fast, final stage)
+     - 0 at both routes
+     - 0 router, 0 antenna after 32 iterations and two antenna rounds
+     - 789,266 um2 at the final stage
