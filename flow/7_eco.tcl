@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/open_design.tcl
 source $flow_dir/backend_report.tcl
 source $flow_dir/clock_leaves.tcl
+source $flow_dir/limit_pins.tcl
 set ::clock_tree_built 1
 # The first round starts from the final stage's copy from before any round, each later one from the last round's
 # final views.
@@ -102,6 +103,44 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [connections $inst]]
 }
 
+# REBUFFER CHAINS
+# The global-route stage's timing repair can string dozens of rebuffer cells, one load each, on a path and then
+# leave it failing. In the reduced outline's clean run at 454915b the worst path of the final stage ran from
+# u_config.count_word[19] to u_config.packet_discard through 46 of them (5.4 ns of the path's delay), and sizing
+# could not shorten it: the round's estimate stayed at -0.323 ns. Four or more rebuffer cells in a row on a path
+# that fails setup at the slow corner are removed here, before the incremental route starts, so that the nets they
+# leave behind count as changed and are routed again. Without the chain that path had 3.1 ns of slack.
+# remove_buffers is given the names: with an empty argument it would strip every buffer, the clock tree's too.
+proc rebuffer_chains {min_length} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        set run {}
+        foreach point [concat [get_property $path_end points] {{}}] {
+            set inst_name ""
+            if {$point ne ""} {
+                regexp {^([^/]+)/[^/]+$} [get_full_name [get_property $point pin]] -> inst_name
+            }
+            if {[string match rebuffer* $inst_name]} {
+                if {[lindex $run end] ne $inst_name} {
+                    lappend run $inst_name
+                }
+            } else {
+                if {[llength $run] >= $min_length} {
+                    lappend names {*}$run
+                }
+                set run {}
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+set chain_cells [rebuffer_chains 4]
+puts "eco: [llength $chain_cells] rebuffer cells in chains on failing paths removed"
+if {[llength $chain_cells] > 0} {
+    remove_buffers {*}$chain_cells
+}
+
 # INCREMENTAL ROUTE
 # TopMetal1 is in the range with no capacity, because the router blocks Metal5 over the SRAMs when Metal5 is the
 # top of the range. The other layers keep less in reserve than in the global-route stage. With that stage's
@@ -145,7 +184,7 @@ global_connect
 # Each driver over a slew or capacitance limit is resized to at least twice its drive strength, within its
 # function. Sizing keeps every net and its extracted wire.
 # The violator list leaves out a pin whose slack is negative by less than OpenSTA's tolerance, so the worst pin of
-# each check and corner is read as well (flow/backend_report.tcl).
+# each check and corner is read as well (flow/limit_pins.tcl).
 proc limit_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits
@@ -156,15 +195,8 @@ proc limit_violators {} {
             lappend pins $name
         }
     }
-    foreach check {slew capacitance} {
-        foreach corner {slow fast} {
-            sta::redirect_string_begin
-            report_check_types -max_$check -corner $corner -verbose
-            set worst [sta::redirect_string_end]
-            if {[regexp {Pin (\S+)} $worst -> name] && [string match *VIOLATED* $worst]} {
-                lappend pins $name
-            }
-        }
+    foreach item [worst_limit_pins] {
+        lappend pins [lindex $item 2]
     }
     return [lsort -unique $pins]
 }

@@ -63,26 +63,31 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 
 # ECO
 $(STAMPS)/7_eco.sha256: FORCE
-	+@$(call STAMP,flow/7_eco.tcl flow/7_eco_finish.tcl flow/clock_leaves.tcl flow/single_size.tcl $(BACKEND_INPUTS))
+	+@$(call STAMP,flow/7_eco.tcl flow/7_eco_finish.tcl flow/7_eco_check.tcl flow/limit_pins.tcl flow/clock_leaves.tcl \
+		flow/single_size.tcl $(BACKEND_INPUTS))
 
 # The final stage keeps its database and extraction as 6_final_pre_eco, and the first round starts from them.
 # Each round writes the final views again in place, and the next round starts from those. The rounds stop once
-# the final stage's extracted timing has no setup, hold, slew or capacitance violation. Antenna repair runs in a
+# the final stage's extracted timing has no setup, hold, slew or capacitance violation, and the check after the
+# round (7_eco_check.tcl) finds no limit pin that the final stage's violator list left out. Antenna repair runs in a
 # session of its own. The round's database is touched last, so that the rewritten views do not make it look out
 # of date.
 ECO_ROUNDS ?= 4
 ECO_CLEAN = grep -Eq '^6_final slow: setup WNS [0-9.]+ ns, TNS [0-9.]+ ns, hold WNS [0-9.]+ ns' $(1) && \
 	grep -Eq '^6_final fast: setup WNS [0-9.]+ ns, TNS [0-9.]+ ns, hold WNS [0-9.]+ ns' $(1) && \
-	grep -Eq '^6_final: slew violations 0, capacitance violations 0,' $(1)
+	grep -Eq '^6_final: slew violations 0, capacitance violations 0,' $(1) && \
+	grep -Eq '^7_eco_check: worst limit pins violated 0$$' $(2)
 
 $(BUILD)/7_eco.odb: $(BUILD)/6_final.gds $(STAMPS)/7_eco.sha256
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		source=$$([ $$round -eq 1 ] && echo 6_final_pre_eco || echo 6_final); \
 		$(call BACKEND_STAGE,7_eco,ECO_SOURCE=$$source) && \
 		$(call BACKEND_STAGE,7_eco_finish) && \
-		$(call BACKEND_STAGE,6_2_final,FINAL_SOURCE=7_eco) || exit 1; \
+		$(call BACKEND_STAGE,6_2_final,FINAL_SOURCE=7_eco) && \
+		$(call BACKEND_STAGE,7_eco_check) || exit 1; \
 		cp $(BACKEND_LOGS)/6_2_final.log $(BACKEND_LOGS)/6_2_final_eco_$$round.log; \
-		if $(call ECO_CLEAN,$(BACKEND_LOGS)/6_2_final.log); then break; fi; \
+		cp $(BACKEND_LOGS)/7_eco_check.log $(BACKEND_LOGS)/7_eco_check_$$round.log; \
+		if $(call ECO_CLEAN,$(BACKEND_LOGS)/6_2_final.log,$(BACKEND_LOGS)/7_eco_check.log); then break; fi; \
 		if [ $$round -eq $(ECO_ROUNDS) ]; then echo "ECO rounds left violations"; exit 1; fi; \
 	done
 	touch $@

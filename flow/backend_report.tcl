@@ -1,10 +1,3 @@
-proc read_file_lines {path} {
-    set file [open $path]
-    set lines [split [read $file] \n]
-    close $file
-    return $lines
-}
-
 proc report_stage {stage} {
     set report_dir $::build_dir/reports
     file mkdir $report_dir
@@ -38,32 +31,6 @@ proc report_stage {stage} {
         }
     }
     close $report
-    # The violator list leaves out a pin whose slack is negative by less than OpenSTA's tolerance: an SRAM read-data
-    # pin at 64.27 fF for its 64 fF limit stood in none of the base's final-stage lists and failed sign-off's
-    # electrical check (commit f438b1b, run record Closure by class). The worst pin of each check and corner is
-    # therefore read as well, and counted when its slack is negative and the list left it out.
-    set listed [read_file_lines $drv_file]
-    set drv [open $drv_file a]
-    foreach check {slew capacitance} {
-        foreach corner {slow fast} {
-            sta::redirect_string_begin
-            report_check_types -max_$check -corner $corner -verbose
-            set worst [sta::redirect_string_end]
-            if {![regexp {Pin (\S+)} $worst -> pin] || ![string match *VIOLATED* $worst]} continue
-            set seen 0
-            foreach line $listed {
-                if {[regexp {^(\S+)} $line -> name] && $name eq $pin} {
-                    set seen 1
-                    break
-                }
-            }
-            if {$seen} continue
-            puts $drv "max $check, worst pin at the $corner corner, under the violator list's tolerance\n$worst"
-            lappend listed $pin
-            dict incr counts $check
-        }
-    }
-    close $drv
     puts [format "%s: slew violations %d, capacitance violations %d, fanout violations %d" $stage \
         [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
 
