@@ -428,4 +428,78 @@ track counts: the worst row cut carries 205 to 274 nets against 271
 tracks in a bank channel and 367 in the mask channel at the smaller reserve.
 At the end of the reduced outline's global-route stage the worst path
 (-0.56 ns, ``u_config.count_word[22]`` to ``packet_discard``) runs through
-about 40 ``rebuffer*`` buffers within 25 by 45 um; that chain is open.
+about 40 ``rebuffer*`` buffers within 25 by 45 um. Since commit 243790f the
+ECO round removes such chains (Rebuffer chains and the limit check in the
+ECO round).
+
+Rebuffer chains and the limit check in the ECO round
+----------------------------------------------------
+
+The ECO round of commit 243790f removes chains of four or more
+``rebuffer*`` cells on failing paths and is followed by a check of the
+worst limit pins. This review, independent of the change, read it against
+the requirements and the closing guide while the runs at 243790f were
+routing, and ran five sessions of 2 threads on a copy of the reduced
+outline's final database at 454915b (removal before and after the
+incremental route's start, net recreation, the worst-pin parser).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - J1
+     - medium
+     - The net that survives a removed chain is never routed by the global
+       router, because the chain is removed before the incremental route
+       starts. After the 46-cell chain went, ``_007615_`` joined
+       ``_097067_/Y`` to ``_176686_/A1`` at y = 933.66 um but kept its 7
+       old guides, whose top edge was 907.2 um; the round's connectivity
+       check then gave it a box guide from Metal1 to Metal5 (21 by 49 um).
+       A chain whose ends lie far apart would get a large box that the
+       global router never counted for congestion.
+     - Open. Removing the chain after ``global_route -start_incremental``
+       stops with GRT-0703. Destroying the surviving net after the start
+       and creating it again under the same name, with its pins
+       reconnected, gave it 11 router guides reaching y = 935.46 um
+       (tried up to ``-end_incremental`` only). The runs at 243790f use the
+       box guide.
+     - reduced at 243790f, 7_eco log (7 box-guided nets)
+   * - J2
+     - low
+     - ``remove_buffers`` given names also removes buffers marked
+       dont_touch or FIXED, clearing the flags silently, and refuses one
+       with an SDC constraint only with a warning (RSZ-0097); the round
+       checks neither fanout nor distance nor hold slack, and prints its
+       count before the call. No such case exists on the reduced
+       database: 3 chains of 46, 21 and 20 cells, every cell with one
+       load, the ends of each chain within 17 um, none dont_touch, and the
+       46-cell chain with 2.396 ns of hold slack at the fast corner.
+     - Open. Skip cells with more than one load or dont_touch, skip chains
+       whose ends are far apart, and count the cells after the call.
+     - reduced at 243790f
+   * - J3
+     - low
+     - ``repair_timing`` reports ``Removed Buffers 46`` and RSZ-0059 for
+       the cells that ``remove_buffers`` took out before it, although it
+       runs with ``-skip_buffer_removal``.
+     - Noted in the run record, so that the 46 cells are counted once.
+     - reduced at 243790f, 7_eco log
+   * - J4
+     - low
+     - The README still said that the stage reports count limit pins under
+       OpenSTA's tolerance; since 243790f only the ECO round and the check
+       after it do.
+     - Fixed in the README.
+     - README
+
+The review found the rest sound: a failed or cut-short stage stops the
+rounds (pipefail and the check's last line), the check refuses an
+extraction older than the database, the round's connection record catches
+the surviving net, destroyed nets take their wires and guides with them, a
+top-level port ends a run of rebuffer cells, a chain at either end of a
+path is found, and the worst-pin parser reads the installed report format.

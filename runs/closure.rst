@@ -670,3 +670,59 @@ of 11, with the largest difference between the models and the block 1.8 ps
 (``output_max`` at ``trig_data[3]``). ``make compare-pins`` between that
 database and the reduced outline's global-route stage at the same commit
 passed; an excerpt of its table is committed with the run records.
+
+Base signed off again from one clean run at 243790f
+---------------------------------------------------
+
+Commit 243790f changes the ECO round only: chains of four or more
+``rebuffer*`` cells on failing paths are removed before the repair, and a
+check after each round counts limit pins that OpenSTA's violator list
+leaves out (flow/7_eco_check.tcl, flow/limit_pins.tcl). That check reads 1
+on the base's final database at f438b1b (the mask memory's ``A_DOUT[33]``,
+max capacitance at the slow corner, the pin that failed sign-off there) and
+0 on the signed-off database at 454915b. The stage report went back to its
+content at 454915b, so the stages before the rounds have the same inputs at
+both commits.
+
+``make signoff`` of the base from a clean checkout of 243790f, empty build
+folder, 7 threads (``sb23b``), beside the reduced outline's round and its
+clean run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - global-route stage
+     - -1.156 ns before repair, -0.059 ns at its end, as at 454915b; the
+       global-route database is byte for byte the one of 454915b
+   * - detailed route
+     - 51,405 violations at the first iteration and the same counts
+       iteration by iteration as at 454915b
+   * - final stage, before the ECO rounds
+     - -0.166 ns, TNS -0.444 ns; hold -0.086 ns (slow); 3 slew and 1
+       capacitance violations; 58,128 cells, 793,644 um2
+   * - first round
+     - no rebuffer chain on a failing path; estimate +0.051 ns; final stage
+       -0.223 ns, hold +0.009 ns (fast); limit check 0
+   * - second round
+     - final stage +0.018 ns; limit check 0; the rounds stopped
+   * - sign-off (``signoff run --record``)
+     - ``SIGNOFF PASS codling_bhd-base: 29 passed; not applicable: frozen,
+       rebuilt, levels, faults, record``
+   * - own checks
+     - scan shift through the 8 chains, four-state reset, port-register
+       clocks in both modes and corners, TopMetal2, floorplan on the final
+       database: 6 passed, 0 failed
+
+Sign-off's figures are those of 454915b to the last digit, so
+runs/signoff.csv did not change::
+
+   setup_slack_ns=0.01832 hold_slack_ns=0.00922 power_mw=61.837 cell_area_um2=7.9553e+05 wire_length_um=4.6129e+06
+
+Static IR drop 0.03% on VDD and 0.10% on VSS; DRC 3,276 s (without
+density, SRAMs as black boxes); LVS 1,026 s; utilization 54.8%
+(795,529 um2) by the floorplan check. The run took 4 h 13 min of
+wall-clock time (synthesis to the global-route stage 20 min, detailed
+route 2 h 14 min beside two other 8-thread routes, fill and final stage
+7 min, ECO rounds 34 min, sign-off 55 min, own checks 4 min).

@@ -490,3 +490,43 @@ corner (hold).
      - 0 at both routes
      - 0 router, 0 antenna after 32 iterations and two antenna rounds
      - 789,266 um2 at the final stage
+   * - reduced, first ECO round at 243790f (chains of rebuffer cells removed) on the build folder of the clean run at 454915b, ``sb23r_eco`` (Reduced outline, Twenty-first attempt)
+     - first ECO round's detailed route, 261 violations after 14 iterations, not ended
+     - +0.052 (round's estimate; -0.191 after the chain's removal, -0.439 before)
+     - 0.000 (estimate)
+     - +0.030 (fast, estimate)
+     - not read
+     - not routed to the end
+     - not read
+   * - reduced, clean make OUTLINE=reduced signoff at 243790f, ``sb23r`` (Reduced outline, Twenty-first attempt)
+     - detailed route's second iteration; stopped (6 to 7 hours left)
+     - -0.559 (end of the global-route stage, as at 454915b)
+     - -0.652
+     - +0.046 (fast)
+     - 0 at the first route, 0 after repair
+     - 54,998 and 39,158 violations in the first two iterations, as at 454915b
+     - as at 454915b
+   * - reduced, first-iteration detailed routes on copies of the final database at 454915b (Reduced outline, ECO routes of the reduced outline)
+     - detailed route's first iteration, four sessions
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 in each: database as written, guides recreated, fillers removed, incremental global route
+     - not read
+   * - reduced, Metal2 reserve 0.35 (``exp_adj2``), detailed route (Reduced outline, ECO routes of the reduced outline)
+     - detailed route's second iteration when recorded
+     - -0.538 (end of the global-route stage)
+     - not read
+     - +0.046 (fast)
+     - 0
+     - 46,405 and 31,164 violations in the first two iterations
+     - as the eighteenth attempt at placement
+   * - base, commit 243790f, clean make signoff, ``sb23b`` (Closure by class, Base signed off again from one clean run at 243790f)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6
+     - +0.018 (sign-off; -0.166 at the final stage before the rounds)
+     - 0.000
+     - +0.009
+     - 0 at both routes
+     - DRC (3,276 s) and LVS pass
+     - 795,529 um2, 54.8%

@@ -7,33 +7,31 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline is signed off from one clean `make signoff` at commit 454915b: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6); `signoff run --release` on the same database passed 30 checks with the recorded figures compared (record 19 of 19). The reduced outline is not signed off.** Its clean `make OUTLINE=reduced signoff` at the same commit ended its global-route stage at -0.559 ns (against -3.282 ns before the stage's smaller reserve, commit 0e580ef), routed clean, and reached its final stage at -0.439 ns setup and -0.024 ns hold; its first ECO round was routing when this was written (run record Reduced outline, Twentieth attempt). The reduced outline's ECO rounds had stopped on DRT-0218 because the global router rewrote every guide 6.66 um low on the reduced die; the round now keeps and restores the guides (commits ac18f80, 454915b). Release 1.0 is not made, because it needs both outlines signed off.
+**Status: the base outline is signed off from one clean `make signoff` at commit 243790f: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6). It repeats the signed-off run at 454915b stage for stage. The reduced outline is not signed off.** Its clean run's final stage (-0.439 ns, commit 454915b, the same stage inputs as 243790f) had its worst path through 46 `rebuffer*` cells; the ECO round of 243790f removes such chains and its repair then meets setup (+0.052 ns estimate), but the round's detailed route converges as slowly as the stage's own route (261 violations after 14 iterations, about 3 h 40 min in, when this was written), so the reduced outline has no final stage or sign-off at 243790f (run record Reduced outline, Twenty-first attempt). Release 1.0 is not made, because it needs both outlines signed off.
 
 ![Routed layout, base outline, signed off at 454915b (scripts/layout_picture.tcl, shrunk with ImageMagick): SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
 ## Targets
 
 Base figures come from `make signoff` from a clean checkout of commit
-454915b with an empty build folder and 7 threads (`sb22b`, 3 h 15 min
-beside two other runs), with `signoff run --record`; the recorded figures
-are in runs/signoff.csv. Since the earlier sign-off the base's placement
-keeps the channel data rules off (commit f438b1b; they apply to the reduced
-outline only), the global-route stage keeps less in reserve (0e580ef) and
-the ECO round keeps the guides on the gcell grid (ac18f80, 454915b). The
-commits after 454915b change documents and the violation counting of the
-stage reports and the ECO round (11dadf5), which no signed-off run has
-used. The reduced column gives the eighteenth attempt, ``make
-OUTLINE=reduced signoff`` at commit 7c585a0 with 8 threads, read at its
-final stage before the ECO rounds, and a full `signoff run` of that
-database in a folder of its own (``red_pre``, no record written); that
-run's folder started with the thirteenth attempt's databases up to the
-power grid, so it is not a clean run. The reduced outline's clean run at
-454915b had not ended (run record Reduced outline, Twentieth attempt).
-Records are in runs/, under the titles named in the last column.
+243790f with an empty build folder and 7 threads (`sb23b`, beside the
+reduced outline's runs), with `signoff run --record`; the recorded figures
+are in runs/signoff.csv. Every stage up to the final one gave the same
+figures as the signed-off clean run at 454915b (`sb22b`), and its ECO
+rounds found no rebuffer chain to remove. The reduced column gives the
+eighteenth attempt, ``make OUTLINE=reduced signoff`` at commit 7c585a0 with
+8 threads, read at its final stage before the ECO rounds, and a full
+`signoff run` of that database in a folder of its own (``red_pre``, no
+record written); that run's folder started with the thirteenth attempt's
+databases up to the power grid, so it is not a clean run. Its later
+figures come from the clean run at 454915b (`sb22r`) and the ECO round at
+243790f on that run's build folder (`sb23r_eco`), which had not ended
+(run record Reduced outline, Twenty-first attempt). Records are in runs/,
+under the titles named in the last column.
 
 | target | required | base | reduced | run |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.018 ns | -2.750 ns at sign-off before the ECO rounds (55 endpoints, TNS -31.49 ns), on a single-size gate driving a long wire; -0.439 ns at the final stage before the ECO rounds at 454915b | Closure by class, Reduced outline |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.018 ns | -2.750 ns at sign-off before the ECO rounds (55 endpoints, TNS -31.49 ns), on a single-size gate driving a long wire; -0.439 ns at the final stage before the ECO rounds at 454915b; +0.052 ns in the first ECO round's estimate at 243790f, not routed to its end | Closure by class, Reduced outline |
 | hold, fast and slow corners | >= 0 | sign-off +0.009 ns (fast, SRAM data input) | -0.147 ns before the ECO rounds (22 endpoints at the fast corner), at SRAM data inputs; -0.024 ns at the final stage at 454915b | Closure by class, Reduced outline |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | same SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
 | port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port-register skew 0.174 ns (slow) | sign-off sdc, constrained and exceptions pass before the ECO rounds | Closure by class, Reduced outline |
@@ -65,9 +63,9 @@ with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 the floorplan check, and the reduced outline through global placement with
 its floorplan check. It ends with a line `N passed, N failed`. From a fresh
-clone with an empty HOME it gave `5 passed, 0 failed` at commit 73b6c08 in
-about 28 minutes, beside the reduced outline's detailed route (the reduced
-outline's placement step took 712 s). Outside this workspace the lock check has no
+clone with an empty HOME it gave `5 passed, 0 failed` at commit 243790f in
+about 28 minutes, beside the base's clean run and the reduced outline's ECO
+round (the reduced outline's placement step took 823 s). Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -75,7 +73,9 @@ ECO rounds, and runs the whole sign-off and the project's own checks (scan
 shift, four-state reset, port-register clocks, TopMetal2, floorplan on the
 final database). `make eco` runs the ECO rounds alone: up to four, each on
 the views of the one before, until the final stage's extraction shows no
-setup, hold, slew or capacitance violation. `make layer-rc` fits the
+setup, hold, slew or capacitance violation and the check after the round
+(flow/7_eco_check.tcl) finds no limit pin that OpenSTA's violator list
+leaves out. `make layer-rc` fits the
 flow's wire values (flow/layer_rc.tcl) to a routed database and its sign-off
 extraction. `make OUTLINE=reduced` builds the reduced
 outline in build/reduced, `make handoff` writes the hand-off views (GDS, LEF,
@@ -114,26 +114,37 @@ the IHP SG13G2 kit.
 
 - The reduced outline is not signed off (signoff/pending, run record
   Reduced outline). Its clean `make OUTLINE=reduced signoff` at 454915b
-  (`sb22r`) ended its global-route stage at -0.559 ns with both routes
-  clear, routed to 0 router and 0 antenna violations after 32 iterations
-  (4 h 29 min, Metal2 in the band and Metal5 at the mouths were the last
-  to clear), and reached its final stage at -0.439 ns setup and -0.024 ns
-  hold. Its first ECO round routed past the guides without DRT-0218 for
-  the first time (estimate -0.323 ns) and was still routing when this was
-  written; its worst path runs through a chain of about 40 `rebuffer*`
-  buffers that the round's sizing cannot shorten.
-- Base and reduced outline are not yet signed off at one commit, and
-  release 1.0 is not made.
+  (`sb22r`) routed to 0 router and 0 antenna violations after 32
+  iterations (4 h 29 min) and reached its final stage at -0.439 ns setup
+  and -0.024 ns hold. At 243790f the ECO round removed the 46-cell
+  `rebuffer*` chain on its worst path and its repair met setup in its own
+  estimate (+0.052 ns), but the round's detailed route had 261 violations
+  left after 14 iterations (`sb23r_eco`, still routing when this was
+  written). The round's route starts with about 20,000 violations in the
+  reduced outline against 1,795 in the base; guide restoration, filler
+  removal and the incremental global route were each ruled out as the
+  cause by first-iteration routes on copies of the database, and the
+  crowded Metal2 in the logic band (review finding H1) is the likely one.
+- A clean `make OUTLINE=reduced signoff` at 243790f takes longer than a
+  working session (about 7 h at present: 4 h 29 min of detailed route and
+  a round route as long again). The one at 243790f (`sb23r`) repeated the
+  clean run at 454915b through the global-route stage and its route's
+  first two iterations and was then stopped.
+- Base and reduced outline are not signed off at one commit, and release
+  1.0 is not made.
 - The base's hold margin at sign-off is 9 ps (fast corner, an SRAM data
   input), its setup margin 18 ps.
-- The base's earlier clean run at f438b1b (larger global-route reserve)
-  ended `SIGNOFF FAIL` on one pin, the mask memory's `A_DOUT[33]` at
-  64.27 fF for 64 fF, which OpenSTA's violator list leaves out; commit
-  11dadf5 counts such pins in the stage reports and the ECO round, and no
-  signed-off run has used it yet.
+- Since 243790f the ECO rounds end only when a check after each round
+  finds no slew or capacitance pin over its limit that OpenSTA's violator
+  list leaves out (the base at f438b1b failed sign-off on such a pin, the
+  mask memory's `A_DOUT[33]` at 64.27 fF for 64 fF); the stage reports
+  themselves do not count such pins.
 - The ECO round gives box guides to changed nets whose router guides do not
-  join their pins (35 nets on the reduced outline's first trial); those nets
-  may route longer than the router's guides would have made them.
+  join their pins (7 nets in the reduced outline's round at 243790f); those
+  nets may route longer than the router's guides would have made them. The
+  net that survives a removed `rebuffer*` chain is one of them, because the
+  chain is removed before the incremental global route starts (review
+  finding J1).
 - How the channel data rules reach the logic band's timing is not isolated:
   the band's cell density differs by under a point with and without them
   (run record Closure by class).
@@ -144,11 +155,13 @@ the IHP SG13G2 kit.
   (largest model-against-block difference 1.8 ps); they are built, not
   committed, and no chip-level run has read them.
 - Findings F2 to F5 and F9 of the floorplan review, G1, G3 to G5 and G7
-  of the review of the channel rules, and H1 to H3 and H5 of the review of the
-  rules by outline and the global-route reserve are open; G2 is fixed in
-  part and G6 fixed (design review). H1: the smaller reserve slows the
-  reduced outline's detailed route on Metal2 in the band; a Metal2 reserve
-  of 0.35 kept the first route at -1.142 ns (against -1.060 ns) and the
-  stage's end at -0.538 ns (against -0.559 ns); its detailed route was
-  stopped in its first iteration, so its convergence is not known. H4 (CI did not run the reduced-only placement code) is fixed at 73b6c08.
+  of the review of the channel rules, H1 to H3 and H5 of the review of the
+  rules by outline and the global-route reserve, and J1 and J2 of the
+  review of the ECO round's chain removal are open; G2 is fixed in part,
+  G6, H4 and J4 are fixed, and J3 is noted in the run record (design
+  review). H1: the smaller reserve slows the reduced outline's detailed
+  route on Metal2 in the band; with a Metal2 reserve of 0.35 the
+  global-route stage ended at -0.538 ns (against -0.559 ns) and the
+  detailed route's first two iterations left 46,405 and 31,164 violations
+  (against 54,998 and 39,158); it was still routing when this was written.
 - At sign-off DRC does not check density, and the GDS has no metal fill.
