@@ -19,11 +19,12 @@ check-handoff`` on those views, which passed all 11 of its steps.
 
 Those views are of the RTL before each channel's read gates were kept as a
 module of their own. The current RTL's base is signed off by ``make
-signoff`` from a clean checkout of commit 454915b (run record Closure by
-class, Base signed off from one clean run at 454915b), and ``make handoff``
-and ``make check-handoff`` in that run's folder wrote its views and passed
-all 11 steps on them, with the largest difference between the models and
-the block 1.8 ps (``output_max`` at ``trig_data[3]``). The tables below have
+signoff`` from a clean checkout of commit 243790f (run record Closure by
+class, Base signed off again from one clean run at 243790f), which repeats
+the one at 454915b to the last digit, and ``make handoff`` and ``make
+check-handoff`` in that run's folder wrote its views and passed all 11
+steps on them, with the largest difference between the models and the
+block 1.8 ps (``output_max`` at ``trig_data[3]``). The tables below have
 not been written again from those views. The figures that the check printed
 for the current views, as the models give them at the functional mode's
 corners, are:

@@ -726,3 +726,11 @@ density, SRAMs as black boxes); LVS 1,026 s; utilization 54.8%
 wall-clock time (synthesis to the global-route stage 20 min, detailed
 route 2 h 14 min beside two other 8-thread routes, fill and final stage
 7 min, ECO rounds 34 min, sign-off 55 min, own checks 4 min).
+
+``make handoff`` and ``make check-handoff`` in the same folder wrote the
+hand-off views from the signed-off database and passed 11 of 11, with the
+largest difference between the models and the block 1.8 ps (``output_max``
+at ``trig_data[3]``, functional mode, typical corner). ``make
+compare-pins`` between that database and the reduced outline's global-route
+stage of the clean run at 243790f passed; an excerpt of its table is
+committed with the run records.

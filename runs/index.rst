@@ -507,12 +507,12 @@ corner (hold).
      - 54,998 and 39,158 violations in the first two iterations, as at 454915b
      - as at 454915b
    * - reduced, first-iteration detailed routes on copies of the final database at 454915b (Reduced outline, ECO routes of the reduced outline)
-     - detailed route's first iteration, four sessions
+     - detailed route's first iteration, six sessions
      - not read
      - not read
      - not read
      - not read
-     - 0 in each: database as written, guides recreated, fillers removed, incremental global route
+     - 0 in each: database as written, guides recreated, fillers removed, incremental global route; 156 and 314 with six long changed nets' wires destroyed, with their own guides and with box guides
      - not read
    * - reduced, Metal2 reserve 0.35 (``exp_adj2``), detailed route (Reduced outline, ECO routes of the reduced outline)
      - detailed route's second iteration when recorded
@@ -520,7 +520,7 @@ corner (hold).
      - not read
      - +0.046 (fast)
      - 0
-     - 46,405 and 31,164 violations in the first two iterations
+     - 46,405, 31,164 and 29,520 violations in the first three iterations; stopped, started again
      - as the eighteenth attempt at placement
    * - base, commit 243790f, clean make signoff, ``sb23b`` (Closure by class, Base signed off again from one clean run at 243790f)
      - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6

@@ -151,9 +151,11 @@ the IHP SG13G2 kit.
 - Hand-off views of the reduced outline come from its eighteenth attempt's
   unsigned final stage (`make check-handoff` passed 11 of 11 on them); they
   are not signed-off views. The base's views were built from its database
-  signed off at 454915b, and `make check-handoff` passed 11 of 11 on them
-  (largest model-against-block difference 1.8 ps); they are built, not
-  committed, and no chip-level run has read them.
+  signed off at 243790f, and `make check-handoff` passed 11 of 11 on them
+  (largest model-against-block difference 1.8 ps); `make compare-pins`
+  between that database and the reduced outline's global-route stage at
+  243790f passes (excerpt in runs/). The views are built, not committed,
+  and no chip-level run has read them.
 - Findings F2 to F5 and F9 of the floorplan review, G1, G3 to G5 and G7
   of the review of the channel rules, H1 to H3 and H5 of the review of the
   rules by outline and the global-route reserve, and J1 and J2 of the
@@ -162,6 +164,7 @@ the IHP SG13G2 kit.
   review). H1: the smaller reserve slows the reduced outline's detailed
   route on Metal2 in the band; with a Metal2 reserve of 0.35 the
   global-route stage ended at -0.538 ns (against -0.559 ns) and the
-  detailed route's first two iterations left 46,405 and 31,164 violations
-  (against 54,998 and 39,158); it was still routing when this was written.
+  detailed route's first three iterations left 46,405, 31,164 and 29,520
+  violations (against 54,998, 39,158 and 36,981); its full route has not
+  been run to the end.
 - At sign-off DRC does not check density, and the GDS has no metal fill.
