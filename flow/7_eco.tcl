@@ -111,8 +111,64 @@ foreach inst [$block getInsts] {
 # that fails setup at the slow corner are removed here, before the incremental route starts, so that the nets they
 # leave behind count as changed and are routed again. Without the chain that path had 3.1 ns of slack.
 # remove_buffers is given the names: with an empty argument it would strip every buffer, the clock tree's too.
+# A chain is removed only when each of its cells drives one input and no port, none is marked dont_touch or
+# fixed, and its driver lies within 150 um of its last load: remove_buffers clears such marks without a message,
+# and a longer wire would need its buffers.
+proc chain_removable {run} {
+    set block [ord::get_db_block]
+    foreach name $run {
+        set inst [$block findInst $name]
+        if {[$inst isDoNotTouch] || [$inst isFixed]} {
+            return 0
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set loads 0
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads != 1 || [llength [[$iterm getNet] getBTerms]] > 0} {
+                return 0
+            }
+        }
+    }
+    set driver [chain_driver $run]
+    set load [chain_load $run]
+    if {$driver eq "" || $load eq ""} {
+        return 0
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0) <= 150 * [$block getDbUnitsPerMicron]}]
+}
+proc chain_driver {run} {
+    set first [[ord::get_db_block] findInst [lindex $run 0]]
+    foreach iterm [$first getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach source [[$iterm getNet] getITerms] {
+            if {[$source isOutputSignal]} {
+                return $source
+            }
+        }
+    }
+    return ""
+}
+proc chain_load {run} {
+    set last [[ord::get_db_block] findInst [lindex $run end]]
+    foreach iterm [$last getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                return $sink
+            }
+        }
+    }
+    return ""
+}
 proc rebuffer_chains {min_length} {
-    set names {}
+    set chains [dict create]
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max 0] {
         set run {}
@@ -126,20 +182,36 @@ proc rebuffer_chains {min_length} {
                     lappend run $inst_name
                 }
             } else {
-                if {[llength $run] >= $min_length} {
-                    lappend names {*}$run
+                if {[llength $run] >= $min_length && ![dict exists $chains [lindex $run 0]]} {
+                    if {[chain_removable $run]} {
+                        dict set chains [lindex $run 0] $run
+                    } else {
+                        puts "eco: chain of [llength $run] rebuffer cells from [lindex $run 0] kept"
+                    }
                 }
                 set run {}
             }
         }
     }
-    return [lsort -unique $names]
+    return [dict values $chains]
 }
-set chain_cells [rebuffer_chains 4]
-puts "eco: [llength $chain_cells] rebuffer cells in chains on failing paths removed"
+set chain_cells {}
+set chain_drivers {}
+foreach run [rebuffer_chains 4] {
+    lappend chain_cells {*}$run
+    lappend chain_drivers [chain_driver $run]
+}
+set chain_cells [lsort -unique $chain_cells]
 if {[llength $chain_cells] > 0} {
     remove_buffers {*}$chain_cells
 }
+set removed 0
+foreach name $chain_cells {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "eco: $removed of [llength $chain_cells] rebuffer cells in [llength $chain_drivers] chains on failing paths removed"
 
 # INCREMENTAL ROUTE
 # TopMetal1 is in the range with no capacity, because the router blocks Metal5 over the SRAMs when Metal5 is the
@@ -152,6 +224,23 @@ set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -start_incremental
+
+# NETS LEFT BY REMOVED CHAINS
+# Each net that a removed chain leaves behind is created again under its own name, so that the incremental route
+# routes it as a new net. Merged before the route's start, it would keep the old guides of one of its parts, which
+# no longer reach its load; removing the chain after the start stops the router (GRT-0703).
+foreach driver $chain_drivers {
+    set net [$driver getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set name [$net getName]
+    set pins [$net getITerms]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach pin $pins {
+        $pin connect $net
+    }
+    puts "eco: net $name of a removed chain created again with [llength $pins] pins"
+}
 
 # OUTPUT PORT BUFFERS
 # Every output port must leave through a buffer. A port driven by anything else gets one.
