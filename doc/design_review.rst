@@ -462,13 +462,16 @@ incremental route's start, net recreation, the worst-pin parser).
        check then gave it a box guide from Metal1 to Metal5 (21 by 49 um).
        A chain whose ends lie far apart would get a large box that the
        global router never counted for congestion.
-     - Open. Removing the chain after ``global_route -start_incremental``
-       stops with GRT-0703. Destroying the surviving net after the start
-       and creating it again under the same name, with its pins
-       reconnected, gave it 11 router guides reaching y = 935.46 um
-       (tried up to ``-end_incremental`` only). The runs at 243790f use the
-       box guide.
-     - reduced at 243790f, 7_eco log (7 box-guided nets)
+     - Fixed at 776ae50. Removing the chain after ``global_route
+       -start_incremental`` stops with GRT-0703, so the surviving net is
+       destroyed after the start and created again under its own name,
+       with its pins reconnected. In the round on the reduced outline's
+       final database at 454915b (stopped before the detailed route)
+       ``_007615_`` then had 9 router guides reaching y = 935.46 um, and
+       the box-guided nets fell from 7 to 6. The runs at 243790f predate
+       the fix and use the box guide.
+     - round at 776ae50 on the reduced final database, stopped before the
+       detailed route
    * - J2
      - low
      - ``remove_buffers`` given names also removes buffers marked
@@ -479,9 +482,12 @@ incremental route's start, net recreation, the worst-pin parser).
        database: 3 chains of 46, 21 and 20 cells, every cell with one
        load, the ends of each chain within 17 um, none dont_touch, and the
        46-cell chain with 2.396 ns of hold slack at the fast corner.
-     - Open. Skip cells with more than one load or dont_touch, skip chains
-       whose ends are far apart, and count the cells after the call.
-     - reduced at 243790f
+     - Fixed at 776ae50. A chain is removed only when every cell drives
+       one input and no port, none is dont_touch or fixed, and its driver
+       lies within 150 um of its last load; the count is read after the
+       call. With one cell of the 46-cell chain marked dont_touch in a copy
+       of the database, the round kept the chain (0 of 0 removed).
+     - round at 776ae50 on a planted copy of the reduced final database
    * - J3
      - low
      - ``repair_timing`` reports ``Removed Buffers 46`` and RSZ-0059 for
