@@ -141,10 +141,16 @@ the IHP SG13G2 kit.
   themselves do not count such pins.
 - The ECO round gives box guides to changed nets whose router guides do not
   join their pins (7 nets in the reduced outline's round at 243790f); those
-  nets may route longer than the router's guides would have made them. The
-  net that survives a removed `rebuffer*` chain is one of them, because the
-  chain is removed before the incremental global route starts (review
-  finding J1).
+  nets may route longer than the router's guides would have made them. In
+  the runs at 243790f the net that survives a removed `rebuffer*` chain was
+  one of them; since 776ae50 it is created again after the incremental
+  route starts and gets router guides, and a chain is removed only under
+  guards (review findings J1 and J2, tried on the reduced final database up
+  to the detailed route, not through a whole round).
+- The head's ECO round (776ae50) differs from the signed-off runs' at
+  243790f in its chain handling only. The base's round found no chain at
+  243790f, so that code has nothing to act on there; no `make signoff` has
+  run at 776ae50.
 - How the channel data rules reach the logic band's timing is not isolated:
   the band's cell density differs by under a point with and without them
   (run record Closure by class).
@@ -158,10 +164,9 @@ the IHP SG13G2 kit.
   and no chip-level run has read them.
 - Findings F2 to F5 and F9 of the floorplan review, G1, G3 to G5 and G7
   of the review of the channel rules, H1 to H3 and H5 of the review of the
-  rules by outline and the global-route reserve, and J1 and J2 of the
-  review of the ECO round's chain removal are open; G2 is fixed in part,
-  G6, H4 and J4 are fixed, and J3 is noted in the run record (design
-  review). H1: the smaller reserve slows the reduced outline's detailed
+  rules by outline and the global-route reserve are open; G2 is fixed in
+  part, G6, H4 and J1, J2 and J4 of the review of the ECO round's chain
+  removal are fixed, and J3 is noted in the run record (design review). H1: the smaller reserve slows the reduced outline's detailed
   route on Metal2 in the band; with a Metal2 reserve of 0.35 the
   global-route stage ended at -0.538 ns (against -0.559 ns) and the
   detailed route's first three iterations left 46,405, 31,164 and 29,520
