@@ -491,7 +491,7 @@ corner (hold).
      - 0 router, 0 antenna after 32 iterations and two antenna rounds
      - 789,266 um2 at the final stage
    * - reduced, first ECO round at 243790f (chains of rebuffer cells removed) on the build folder of the clean run at 454915b, ``sb23r_eco`` (Reduced outline, Twenty-first attempt)
-     - first ECO round's detailed route, 261 violations after 14 iterations, not ended
+     - first ECO round's detailed route, 155 violations after 16 iterations, not ended
      - +0.052 (round's estimate; -0.191 after the chain's removal, -0.439 before)
      - 0.000 (estimate)
      - +0.030 (fast, estimate)
