@@ -491,7 +491,7 @@ corner (hold).
      - 0 router, 0 antenna after 32 iterations and two antenna rounds
      - 789,266 um2 at the final stage
    * - reduced, first ECO round at 243790f (chains of rebuffer cells removed) on the build folder of the clean run at 454915b, ``sb23r_eco`` (Reduced outline, Twenty-first attempt)
-     - first ECO round's detailed route, 155 violations after 16 iterations, not ended
+     - first ECO round's detailed route, 153 violations after 18 iterations, not ended
      - +0.052 (round's estimate; -0.191 after the chain's removal, -0.439 before)
      - 0.000 (estimate)
      - +0.030 (fast, estimate)
@@ -520,7 +520,7 @@ corner (hold).
      - not read
      - +0.046 (fast)
      - 0
-     - 46,405, 31,164 and 29,520 violations in the first three iterations; stopped, started again
+     - 46,405 violations at the first iteration and 198 after the eleventh (611 and 327 at the tenth and eleventh with Metal2 0.25); not ended
      - as the eighteenth attempt at placement
    * - base, commit 243790f, clean make signoff, ``sb23b`` (Closure by class, Base signed off again from one clean run at 243790f)
      - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6

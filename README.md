@@ -7,7 +7,7 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline is signed off from one clean `make signoff` at commit 243790f: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6). It repeats the signed-off run at 454915b stage for stage. The reduced outline is not signed off.** Its clean run's final stage (-0.439 ns, commit 454915b, the same stage inputs as 243790f) had its worst path through 46 `rebuffer*` cells; the ECO round of 243790f removes such chains and its repair then meets setup (+0.052 ns estimate), but the round's detailed route converges as slowly as the stage's own route (155 violations after 16 iterations, about 4 h 40 min in, when this was written), so the reduced outline has no final stage or sign-off at 243790f (run record Reduced outline, Twenty-first attempt). Release 1.0 is not made, because it needs both outlines signed off. The figures here come from runs at 243790f and the earlier commits named in the tables; the head differs from 243790f in the ECO round's chain guards (776ae50, not yet run through a whole round) and in documents.
+**Status: the base outline is signed off from one clean `make signoff` at commit 243790f: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6). It repeats the signed-off run at 454915b stage for stage. The reduced outline is not signed off.** Its clean run's final stage (-0.439 ns, commit 454915b, the same stage inputs as 243790f) had its worst path through 46 `rebuffer*` cells; the ECO round of 243790f removes such chains and its repair then meets setup (+0.052 ns estimate), but the round's detailed route converges as slowly as the stage's own route (153 violations after 18 iterations, about 6 h 40 min in, when this was written), so the reduced outline has no final stage or sign-off at 243790f (run record Reduced outline, Twenty-first attempt). Release 1.0 is not made, because it needs both outlines signed off. The figures here come from runs at 243790f and the earlier commits named in the tables; the head differs from 243790f in the ECO round's chain guards (776ae50, not yet run through a whole round) and in documents.
 
 ![Routed layout, base outline, signed off at 454915b (scripts/layout_picture.tcl, shrunk with ImageMagick): SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
@@ -119,8 +119,8 @@ the IHP SG13G2 kit.
   iterations (4 h 29 min) and reached its final stage at -0.439 ns setup
   and -0.024 ns hold. At 243790f the ECO round removed the 46-cell
   `rebuffer*` chain on its worst path and its repair met setup in its own
-  estimate (+0.052 ns), but the round's detailed route had 155 violations
-  left after 16 iterations (`sb23r_eco`, still routing when this was
+  estimate (+0.052 ns), but the round's detailed route had 153 violations
+  left after 18 iterations (`sb23r_eco`, still routing when this was
   written). The round's route starts with about 20,000 violations in the
   reduced outline against 1,795 in the base; guide restoration, filler
   removal and the incremental global route were each ruled out as the
@@ -170,7 +170,7 @@ the IHP SG13G2 kit.
   removal are fixed, and J3 is noted in the run record (design review). H1: the smaller reserve slows the reduced outline's detailed
   route on Metal2 in the band; with a Metal2 reserve of 0.35 the
   global-route stage ended at -0.538 ns (against -0.559 ns) and the
-  detailed route's first three iterations left 46,405, 31,164 and 29,520
-  violations (against 54,998, 39,158 and 36,981); its full route has not
-  been run to the end.
+  detailed route left 317 violations after its tenth iteration and 198
+  after its eleventh (against 611 and 327); it had not ended when this was
+  written.
 - At sign-off DRC does not check density, and the GDS has no metal fill.
