@@ -377,8 +377,8 @@ not before them, as the flow's practice asks.
        first route read -1.142 ns before repair against -1.060 ns at 0.25
        and -4.674 ns at the old figures, Metal2 at 68.86% of its capacity,
        and the stage ended at -0.538 ns against -0.559 ns (``exp_adj2``);
-       its detailed route was stopped in its first iteration to give the
-       cores to the clean run, so its convergence is not known.
+       its detailed route, run again later, left 198 violations after 11
+       iterations against 327 at 0.25, and had not ended when last read.
      - reduced at 454915b (``sb22r``); ``exp_adj2``
    * - H2
      - medium
