@@ -17,13 +17,12 @@ file mkdir $build_dir/../backend
 # Closure by class): the reduced outline's first route read -4.674 ns before repair and the stage ended at
 # -3.282 ns. The ECO rounds' figures, 0.25, 0.15 and 0.05, on the same clock-tree database gave -1.060 ns
 # before repair and -0.559 ns at the stage's end, both routes clear (run record Reduced outline).
+# The reduced outline keeps 0.35 on Metal2, for its detailed route (flow/route_reserve.tcl).
 # TopMetal1 is in the range with no capacity, because the router blocks Metal5 over the SRAMs when Metal5 is the
 # top of the range.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+source $::env(PROJECT_DIR)/flow/route_reserve.tcl
+set_route_reserve
 
 # A route on TopMetal1 counts as overflow, so that no signal is ever left there.
 proc route_overflow {log} {

@@ -215,14 +215,12 @@ puts "eco: $removed of [llength $chain_cells] rebuffer cells in [llength $chain_
 
 # INCREMENTAL ROUTE
 # TopMetal1 is in the range with no capacity, because the router blocks Metal5 over the SRAMs when Metal5 is the
-# top of the range. The other layers keep less in reserve than in the global-route stage. With that stage's
-# figures, the routed broadcast nets of the first round detoured around the full gcells, and one gained 55% of
-# wire capacitance and 0.47 ns of delay.
+# top of the range. The other layers keep the global-route stage's reserve (flow/route_reserve.tcl). With that
+# stage's earlier, larger figures, the routed broadcast nets of the first round detoured around the full gcells,
+# and one gained 55% of wire capacitance and 0.47 ns of delay.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+source $::env(PROJECT_DIR)/flow/route_reserve.tcl
+set_route_reserve
 global_route -start_incremental
 
 # NETS LEFT BY REMOVED CHAINS

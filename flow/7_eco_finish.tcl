@@ -17,10 +17,8 @@ if {![grt::have_routes]} {
     error "7_eco_routed.odb holds no global route"
 }
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+source $::env(PROJECT_DIR)/flow/route_reserve.tcl
+set_route_reserve
 proc route {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     detailed_route -output_drc $::report_dir/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -34,7 +34,7 @@ $(BUILD)/4_2_cts.odb: $(BUILD)/4_1_scan.odb $(STAMPS)/4_2_cts.sha256
 
 # ROUTING
 $(STAMPS)/5_1_global_route.sha256: FORCE
-	+@$(call STAMP,flow/5_1_global_route.tcl flow/backend_images.tcl flow/single_size.tcl $(BACKEND_INPUTS))
+	+@$(call STAMP,flow/5_1_global_route.tcl flow/route_reserve.tcl flow/backend_images.tcl flow/single_size.tcl $(BACKEND_INPUTS))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_2_cts.odb $(STAMPS)/5_1_global_route.sha256
 	$(call BACKEND_STAGE,5_1_global_route)
@@ -63,7 +63,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 
 # ECO
 $(STAMPS)/7_eco.sha256: FORCE
-	+@$(call STAMP,flow/7_eco.tcl flow/7_eco_finish.tcl flow/7_eco_check.tcl flow/limit_pins.tcl flow/clock_leaves.tcl \
+	+@$(call STAMP,flow/7_eco.tcl flow/7_eco_finish.tcl flow/7_eco_check.tcl flow/route_reserve.tcl flow/limit_pins.tcl flow/clock_leaves.tcl \
 		flow/single_size.tcl $(BACKEND_INPUTS))
 
 # The final stage keeps its database and extraction as 6_final_pre_eco, and the first round starts from them.
