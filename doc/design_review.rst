@@ -379,7 +379,13 @@ not before them, as the flow's practice asks.
        and the stage ended at -0.538 ns against -0.559 ns (``exp_adj2``);
        its detailed route, run again later, left 198 violations after 11
        iterations against 327 at 0.25, and had not ended when last read.
-     - reduced at 454915b (``sb22r``); ``exp_adj2``
+       Adopted for the reduced outline at 7169d95: its clean route reached
+       0 violations after 49 iterations in 5 h 39 min, no faster. The
+       core grid's via stacks, 4.0 um wide under every TopMetal1 strap,
+       block about 23% of the Metal2 and Metal4 tracks; stacks of two
+       columns (0.70 um) halved the violations from the fourth iteration
+       on (``exp_grid``, not ended, IR drop not run). Still open.
+     - reduced at 454915b (``sb22r``); ``exp_adj2``; ``sb24r``; ``exp_grid``
    * - H2
      - medium
      - The read-word buffers stand in rows 2 to 9 below the array's top

@@ -734,3 +734,20 @@ at ``trig_data[3]``, functional mode, typical corner). ``make
 compare-pins`` between that database and the reduced outline's global-route
 stage of the clean run at 243790f passed; an excerpt of its table is
 committed with the run records.
+
+Base signed off at 7169d95
+--------------------------
+
+Commit 7169d95 changes the global-route reserve of the reduced outline
+only (run record Reduced outline, Twenty-second attempt); the base's
+figures are the same as before. ``make signoff`` from a clean checkout of
+7169d95 with an empty build folder and 7 threads (``sb24b``, beside the
+reduced outline's clean run, a CI run and a trial) ended in 4 h 38 min
+(08:04 to 12:42) with ``SIGNOFF PASS codling_bhd-base: 29 passed`` and the
+own checks 6 of 6 (scan shift through 8 chains, four-state reset,
+port-register clocks, TopMetal2, floorplan on the final database). Its
+detailed route gave the same violation counts in every iteration as the
+run at 243790f (51,405 at the first, 0 at the end), and sign-off the same
+figures: setup +0.018 ns, hold +0.009 ns, 795,529 um2, static IR drop
+within the limit at 61.8 mW, DRC (2,794 s) and LVS pass. The recorded
+figures equal those in runs/signoff.csv.

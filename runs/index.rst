@@ -530,3 +530,19 @@ corner (hold).
      - 0 at both routes
      - DRC (3,276 s) and LVS pass
      - 795,529 um2, 54.8%
+   * - base, commit 7169d95, clean make signoff, ``sb24b`` (Closure by class, Base signed off at 7169d95)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6
+     - +0.018 (sign-off)
+     - 0.000
+     - +0.009
+     - 0 at both routes
+     - DRC (2,794 s beside other runs) and LVS pass
+     - 795,529 um2, 54.8%
+   * - reduced, commit 7169d95, clean make OUTLINE=reduced signoff, Metal2 reserve 0.35, ``sb24r`` (Reduced outline, Twenty-second attempt)
+     - first ECO round's detailed route, first iteration, when recorded
+     - -0.448 (final stage before the rounds); -0.268 in the round's repair estimate
+     - -2.536 (final stage)
+     - -0.031 (fast, final stage); +0.031 in the round's estimate
+     - 0 at both routes
+     - stage route: 0 router and 0 antenna violations after 49 iterations and two antenna rounds (5 h 39 min); round route: 14,789 at its first iteration
+     - 790,436 um2 at the final stage (57,944 cells without fill and diodes)

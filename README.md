@@ -7,18 +7,19 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: the base outline is signed off from one clean `make signoff` at commit 243790f: `SIGNOFF PASS codling_bhd-base` in 29 checks, with setup +0.018 ns and hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6). It repeats the signed-off run at 454915b stage for stage. The reduced outline is not signed off.** Its clean run's final stage (-0.439 ns, commit 454915b, the same stage inputs as 243790f) had its worst path through 46 `rebuffer*` cells; the ECO round of 243790f removes such chains and its repair then meets setup (+0.052 ns estimate), but the round's detailed route converges as slowly as the stage's own route (153 violations after 18 iterations, about 6 h 40 min in, when this was written), so the reduced outline has no final stage or sign-off at 243790f (run record Reduced outline, Twenty-first attempt). Release 1.0 is not made, because it needs both outlines signed off. The figures here come from runs at 243790f and the earlier commits named in the tables; the head differs from 243790f in the ECO round's chain guards (776ae50, not yet run through a whole round) and in documents.
+**Status: the base outline is signed off from one clean `make signoff` at commit 7169d95 (`sb24b`): `SIGNOFF PASS codling_bhd-base` in 29 checks, setup +0.018 ns, hold +0.009 ns, and scan shift, four-state reset, port-register clocks, TopMetal2 and the floorplan check pass (6 of 6); the figures equal those of the clean runs at 243790f and 454915b. The reduced outline is not signed off.** Its clean run at 7169d95 (`sb24r`, Metal2 global-route reserve 0.35) routed clean in 5 h 39 min and reached its final stage at -0.448 ns setup and -0.031 ns hold; the first ECO round removed the 46-cell `rebuffer` chain but its repair estimate read -0.268 ns, and its detailed route (14,789 violations at the first iteration) had not ended when the session's runs stopped (run record Reduced outline, Twenty-second attempt). Release 1.0 is not made, because it needs both outlines signed off. The head differs from 7169d95 in documents only.
 
 ![Routed layout, base outline, signed off at 454915b (scripts/layout_picture.tcl, shrunk with ImageMagick): SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
 ## Targets
 
 Base figures come from `make signoff` from a clean checkout of commit
-243790f with an empty build folder and 7 threads (`sb23b`, beside the
-reduced outline's runs), with `signoff run --record`; the recorded figures
-are in runs/signoff.csv. Every stage up to the final one gave the same
-figures as the signed-off clean run at 454915b (`sb22b`), and its ECO
-rounds found no rebuffer chain to remove. The reduced column gives the
+7169d95 with an empty build folder and 7 threads (`sb24b`, beside the
+reduced outline's clean run), with `signoff run --record`; the recorded
+figures are in runs/signoff.csv. They equal those of the clean runs at
+243790f (`sb23b`) and 454915b (`sb22b`). Where the reduced column names
+7169d95, the figure comes from the clean `make OUTLINE=reduced signoff` at
+that commit (`sb24r`), read at its final stage and first ECO round. The reduced column gives the
 eighteenth attempt, ``make OUTLINE=reduced signoff`` at commit 7c585a0 with
 8 threads, read at its final stage before the ECO rounds, and a full
 `signoff run` of that database in a folder of its own (``red_pre``, no
@@ -31,7 +32,7 @@ under the titles named in the last column.
 
 | target | required | base | reduced | run |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.018 ns | -2.750 ns at sign-off before the ECO rounds (55 endpoints, TNS -31.49 ns), on a single-size gate driving a long wire; -0.439 ns at the final stage before the ECO rounds at 454915b; +0.052 ns in the first ECO round's estimate at 243790f, not routed to its end | Closure by class, Reduced outline |
+| core clock, slow corner with OCV | 8.32 ns | sign-off setup +0.018 ns | -0.448 ns at the final stage before the ECO rounds at 7169d95; -0.268 ns in the first ECO round's estimate, not routed to its end; -2.750 ns at sign-off of the eighteenth attempt before the ECO rounds | Closure by class, Reduced outline |
 | hold, fast and slow corners | >= 0 | sign-off +0.009 ns (fast, SRAM data input) | -0.147 ns before the ECO rounds (22 endpoints at the fast corner), at SRAM data inputs; -0.024 ns at the final stage at 454915b | Closure by class, Reduced outline |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | same SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
 | port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port-register skew 0.174 ns (slow) | sign-off sdc, constrained and exceptions pass before the ECO rounds | Closure by class, Reduced outline |
@@ -113,8 +114,16 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- The reduced outline is not signed off (signoff/pending, run record
-  Reduced outline). Its clean `make OUTLINE=reduced signoff` at 454915b
+- The reduced outline is not signed off at 7169d95 (signoff/pending, run
+  record Reduced outline, Twenty-second attempt): final stage -0.448 ns
+  setup and -0.031 ns hold, first ECO round's estimate -0.268 ns, its
+  detailed route not ended. Its stage route took 5 h 39 min with the
+  Metal2 reserve at 0.35. The core grid's 4.0 um via stacks under every
+  TopMetal1 strap block about 23% of the Metal2 and Metal4 tracks; a
+  trial with two-column stacks halved the route's violations from its
+  fourth iteration on (`exp_grid`, not ended, static IR drop not run).
+  The worst path of the round's estimate was not read.
+- Earlier (previous attempts): Its clean `make OUTLINE=reduced signoff` at 454915b
   (`sb22r`) routed to 0 router and 0 antenna violations after 32
   iterations (4 h 29 min) and reached its final stage at -0.439 ns setup
   and -0.024 ns hold. At 243790f the ECO round removed the 46-cell
