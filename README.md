@@ -66,8 +66,9 @@ the floorplan check, and the reduced outline through global placement with
 its floorplan check. It ends with a line `N passed, N failed`. From a fresh
 clone with an empty HOME it gave `5 passed, 0 failed` at commit 243790f in
 about 28 minutes, beside the base's clean run and the reduced outline's ECO
-round (the reduced outline's placement step took 823 s), and again at
-30d49df in about 36 minutes. Outside this workspace the lock check has no
+round (the reduced outline's placement step took 823 s), again at
+30d49df in about 36 minutes, and at 7169d95 in about 39 minutes, beside
+both outlines' clean runs. Outside this workspace the lock check has no
 reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
