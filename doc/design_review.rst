@@ -384,7 +384,8 @@ not before them, as the flow's practice asks.
        core grid's via stacks, 4.0 um wide under every TopMetal1 strap,
        block about 23% of the Metal2 and Metal4 tracks; stacks of two
        columns (0.70 um) halved the violations from the fourth iteration
-       on (``exp_grid``, not ended, IR drop not run). Still open.
+       on and routed clean in 2 h 35 min (``exp_grid``, IR drop not run, not
+       committed). Still open.
      - reduced at 454915b (``sb22r``); ``exp_adj2``; ``sb24r``; ``exp_grid``
    * - H2
      - medium

@@ -121,8 +121,8 @@ the IHP SG13G2 kit.
   detailed route not ended. Its stage route took 5 h 39 min with the
   Metal2 reserve at 0.35. The core grid's 4.0 um via stacks under every
   TopMetal1 strap block about 23% of the Metal2 and Metal4 tracks; a
-  trial with two-column stacks halved the route's violations from its
-  fourth iteration on (`exp_grid`, not ended, static IR drop not run).
+  trial with two-column stacks routed clean in 2 h 35 min against 5 h 39 min
+  (`exp_grid`, detailed route only, static IR drop not run, not committed).
   The worst path of the round's estimate was not read.
 - Earlier (previous attempts): Its clean `make OUTLINE=reduced signoff` at 454915b
   (`sb22r`) routed to 0 router and 0 antenna violations after 32
