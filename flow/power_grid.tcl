@@ -17,10 +17,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 13.1 -pitch 34.2 -offset 6.84 -extend_to_boundary
-# Every Metal1 rail joins each TopMetal1 strap it crosses through a full via stack. Metal5 straps over the rails
+# Every Metal1 rail joins each TopMetal1 strap it crosses through a via stack. Metal5 straps over the rails
 # were tried and left out. Where parallel layers overlap, the via arrays either wall off Metal2 to Metal4 along
 # the strap or, cut down to one array in the middle, left 960 um of rail to feed the west end (77 mV of drop).
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# A full-width stack is 4.0 um wide at every rail crossing (every 7.56 um along each strap) and blocked about 23%
+# of the Metal2 and Metal4 tracks; two columns of cuts (a stack 0.70 um wide) keep every crossing and leave those
+# tracks to signals. Each crossing carries a few microamperes, so two cuts add no drop that the IR check can read.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM GRIDS
 # Turned into columns, the SRAMs' Metal4 supply stripes run east to west, so only the vertical TopMetal1 straps
