@@ -385,8 +385,12 @@ not before them, as the flow's practice asks.
        block about 23% of the Metal2 and Metal4 tracks; stacks of two
        columns (0.70 um) halved the violations from the fourth iteration
        on and routed clean in 2 h 35 min (``exp_grid``, IR drop not run, not
-       committed). Still open.
-     - reduced at 454915b (``sb22r``); ``exp_adj2``; ``sb24r``; ``exp_grid``
+       committed). Fixed at 9831bbf with two-column stacks in both
+       outlines: the clean runs at ee748ca routed in 1 h 18 min (base)
+       and 1 h 28 min (reduced), and both signed off; static IR drop rose
+       to 0.17%.
+     - reduced at 454915b (``sb22r``); ``exp_adj2``; ``sb24r``; ``exp_grid``;
+       ``sb25b`` and ``sb25r`` at ee748ca
    * - H2
      - medium
      - The read-word buffers stand in rows 2 to 9 below the array's top

@@ -751,3 +751,97 @@ run at 243790f (51,405 at the first, 0 at the end), and sign-off the same
 figures: setup +0.018 ns, hold +0.009 ns, 795,529 um2, static IR drop
 within the limit at 61.8 mW, DRC (2,794 s) and LVS pass. The recorded
 figures equal those in runs/signoff.csv.
+
+Both outlines signed off at ee748ca
+-----------------------------------
+
+Commit 9831bbf narrows the core grid's Metal1 to TopMetal1 via stacks to two
+columns of cuts in both outlines (run record Reduced outline, Twenty-third
+attempt), and ee748ca empties signoff/pending. ``make signoff`` and ``make
+OUTLINE=reduced signoff`` ran from clean checkouts of ee748ca with empty
+build folders, 7 threads each, side by side (``sb25b``, ``sb25r``). Both
+ended with ``SIGNOFF PASS`` in 29 checks (``not applicable: frozen,
+rebuilt, levels, faults, record``) and the own checks 6 of 6: scan shift
+through the 8 chains, four-state reset, port-register clocks in both modes
+and corners, TopMetal2, and the floorplan check on the final database.
+The figures are sign-off's (report.json of each run, and runs/signoff.csv
+for the recorded ones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - base, final stage
+     - base, sign-off
+     - reduced, final stage
+     - reduced, sign-off
+   * - setup, slow corner
+     - -0.105 ns, TNS -0.191 ns
+     - +0.006 ns (func); typical +1.909 ns
+     - -0.157 ns, TNS -0.639 ns
+     - +0.057 ns (func); typical +1.785 ns
+   * - hold, fast and slow
+     - -0.089 ns fast, -0.049 ns slow
+     - +0.030 ns fast, +0.098 ns slow
+     - -0.066 ns fast, -0.074 ns slow
+     - +0.024 ns fast, +0.083 ns slow
+   * - slew and capacitance
+     - 2 and 1
+     - electrical passes (19 items)
+     - 4 and 1
+     - electrical passes (19 items)
+   * - clock-pin slew, clock skew at the registers
+     - not read
+     - 87.0 ps worst; 0.450 ns
+     - not read
+     - 86.8 ps worst; 0.335 ns
+   * - port-register skew (sign-off's figure)
+     - not read
+     - 0.179 ns
+     - not read
+     - 0.099 ns
+   * - antennas, router violations
+     - 0 and 0
+     - antenna and routing pass
+     - 0 and 0
+     - antenna and routing pass
+   * - DRC, LVS
+     - not run
+     - pass (DRC 2,401 s, without density; LVS 700 s)
+     - not run
+     - pass (DRC 2,054 s, without density; LVS 698 s)
+   * - static IR drop
+     - not run
+     - VDD 0.14%, VSS 0.17% (2.04 mV) at 61.3 mW
+     - not run
+     - VDD 0.17%, VSS 0.17% (2.07 mV) at 61.1 mW
+   * - cells, cell area, utilization
+     - 57,880 cells without fill and diodes, 791,452 um2
+     - 58,150 placed cells, 793,524 um2, 54.7% (floorplan check)
+     - not read
+     - 57,907 placed cells, 788,001 um2, 59.3% (floorplan check)
+   * - wire length
+     - not read
+     - 4,538,759 um
+     - not read
+     - 4,323,884 um
+
+The base took two ECO rounds: the first (533 nets routed again) met setup
+and left one fast hold endpoint at -0.005 ns, which the second repaired
+with one buffer (3 nets routed again). The reduced outline took one round
+(812 nets, 17 cells resized, 6 hold buffers). Neither round found a
+``rebuffer`` chain, and neither round's route left a violation.
+
+Causes and fixes at ee748ca, by class: setup and the slow routes had one
+cause in common, the core grid's 4.0 um via stacks, which took about 23%
+of the Metal2 and Metal4 tracks; with stacks of two cuts the global-route
+estimate before repair improved by 0.96 ns (base) and 0.52 ns (reduced), the
+repair built no ``rebuffer`` chain, and the routes took half (base) and a
+quarter (reduced) of their time at 7169d95. Hold at the SRAM data inputs and
+the few slew and capacitance pins left at the final stage were repaired by
+the scripted ECO rounds against the final stage's extraction. Static IR drop
+rose from 0.03% and 0.10% to 0.14% and 0.17% with the narrower stacks, still
+under a tenth of the 3% a rail.
+
+Wall clock: 2 h 39 min for the base (15:59 to 18:38) and 2 h 37 min for
+the reduced outline (15:59 to 18:36), beside each other and a CI run.

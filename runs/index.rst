@@ -546,3 +546,27 @@ corner (hold).
      - 0 at both routes
      - stage route: 0 router and 0 antenna violations after 49 iterations and two antenna rounds (5 h 39 min); round route: 14,789 at its first iteration
      - 790,436 um2 at the final stage (57,944 cells without fill and diodes)
+   * - reduced, ``eco_probe``: the first ECO round's script at 7169d95 run on ``sb24r``'s final database up to its repair report, with report_checks (Reduced outline, Twenty-second attempt)
+     - the round's repair report
+     - -0.268 in the estimate, at a buffered single-size gate whose net keeps the old extraction
+     - -0.268
+     - +0.031 (fast, estimate)
+     - not routed
+     - not run
+     - not read
+   * - base, commit ee748ca (two-column grid via stacks), clean make signoff, ``sb25b`` (Closure by class, Both outlines signed off at ee748ca)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6
+     - +0.006 (sign-off; -0.105 at the final stage before the rounds)
+     - 0.000
+     - +0.030 (fast)
+     - 0 at both routes
+     - DRC (2,401 s) and LVS pass; route 1 h 18 min
+     - 793,524 um2, 54.7%
+   * - reduced, commit ee748ca (two-column grid via stacks), clean make OUTLINE=reduced signoff, ``sb25r`` (Reduced outline, Twenty-third attempt; Closure by class, Both outlines signed off at ee748ca)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6
+     - +0.057 (sign-off; -0.157 at the final stage before the round)
+     - 0.000
+     - +0.024 (fast)
+     - 0 at both routes
+     - DRC (2,054 s) and LVS pass; route 1 h 28 min
+     - 788,001 um2, 59.3%
