@@ -372,7 +372,7 @@ not before them, as the flow's practice asks.
        (eighteenth attempt); the base needed 16 iterations instead of 7.
        225 of the 327 violations after the tenth iteration are Metal2 in
        the logic band.
-     - Open. A larger Metal2 reserve keeps most of the timing gain: with
+     - A larger Metal2 reserve keeps most of the timing gain: with
        Metal2 at 0.35 (Metal3 0.15, above 0.05) the reduced outline's
        first route read -1.142 ns before repair against -1.060 ns at 0.25
        and -4.674 ns at the old figures, Metal2 at 68.86% of its capacity,

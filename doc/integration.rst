@@ -8,74 +8,18 @@ chip team that places it. Behaviour and port timing are in the interface
 description (Codling-BHD interface), the floorplan and its derivation in the
 specification (Codling-BHD specification, Floorplan).
 
-All figures below come from the base outline's signed-off database, unless a
-line says otherwise. Sign-off figures are those of ``make signoff`` of the base
-at commit a18d11d, which gave ``SIGNOFF PASS`` with 29 checks. Its stages
-through the final one were built from a clean checkout of commit 16cc646, and
-``make`` redid only the ECO rounds and sign-off at a18d11d (run records, Closure
-by class). ``make handoff`` then wrote the views from that run's final
-database in its own build folder. Hand-off figures are those of ``make
-check-handoff`` on those views, which passed all 11 of its steps.
-
-Those views are of the RTL before each channel's read gates were kept as a
-module of their own. The current RTL's base is signed off by ``make
-signoff`` from a clean checkout of commit 243790f (run record Closure by
-class, Base signed off again from one clean run at 243790f), which repeats
-the one at 454915b to the last digit, and ``make handoff`` and ``make
-check-handoff`` in that run's folder wrote its views and passed all 11
-steps on them, with the largest difference between the models and the
-block 1.8 ps (``output_max`` at ``trig_data[3]``). The tables below have
-not been written again from those views. The figures that the check printed
-for the current views, as the models give them at the functional mode's
-corners, are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (worst pin)
-     - slow
-     - typical
-     - fast
-   * - clock tree arc, rising, min to max
-     - 1.841 to 2.246 ns
-     - 1.197 to 1.497 ns
-     - 0.844 to 1.080 ns
-   * - input port registers' clock latency
-     - 1.958 to 2.124 ns
-     - 1.272 to 1.403 ns
-     - 0.895 to 1.004 ns
-   * - near setup, hold (near_valid, near_data[34])
-     - 1.202, 1.460 ns
-     - 0.582, 0.969 ns
-     - 0.233, 0.707 ns
-   * - far setup, hold (far_valid; far_data[24] slow, far_data[52] typical and fast)
-     - 0.970, 1.436 ns
-     - 0.453, 0.972 ns
-     - 0.167, 0.719 ns
-   * - hit setup, hold (hit_valid, hit_data[23])
-     - 2.145, 1.470 ns
-     - 1.191, 0.957 ns
-     - 0.660, 0.687 ns
-   * - trigger word clock to output, max (trig_data[5] slow, trig_data[2] typical and fast)
-     - 2.836 ns
-     - 1.800 ns
-     - 1.227 ns
-
-In that sign-off the static IR drop was 0.03% on VDD and 0.10% on VSS at
-61.8 mW. The port registers' clock insertion (scripts/port_clocks.tcl, 235
-registers) ran from 2.384 to 2.558 ns at the slow corner (skew 0.174 ns)
-and from 1.031 to 1.145 ns at the fast corner (skew 0.114 ns), in both
-modes.
-
-The reduced outline is routed but not signed off. Its views can be built
-(``make OUTLINE=reduced handoff``) from the final stage of its eighteenth
-attempt (commit 7c585a0) before any ECO round, and ``make OUTLINE=reduced
-check-handoff`` passed 11 of 11 on them, with the largest difference between
-the models and the block 1.1 ps. That database misses setup by 2.750 ns and
-hold by 0.147 ns, so its views are for planning only, and every figure
-below is of the base unless it says otherwise (run record
-Reduced outline). On that database static IR drop was 0.06% on VDD and
-0.05% on VSS at 64.2 mW, and sign-off DRC and LVS passed.
+Both outlines are signed off at commit ee748ca: ``make signoff`` and ``make
+OUTLINE=reduced signoff`` from clean checkouts with empty build folders gave
+``SIGNOFF PASS codling_bhd-base`` and ``SIGNOFF PASS codling_bhd-reduced``,
+29 checks each, with the project's own checks passing (run records, Closure
+by class, Both outlines signed off at ee748ca). ``make handoff`` and ``make
+OUTLINE=reduced handoff`` then wrote the views from those two databases in
+the runs' own build folders, and ``make check-handoff`` read them back. The
+models' port timing at every corner and mode, as that check printed it, is
+in the run record Hand-off figures at ee748ca, which a script writes from
+the check's reports; the tables below give the budgets and point there for
+the figures. Sign-off figures in these notes are those of the two runs at
+ee748ca, unless a line names another run.
 
 Views
 -----
@@ -116,7 +60,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 with -55 C SRAMs. Sign-off times the slow and fast corners. The typical
 model and SPEF are not signed off and serve estimates only.
 
-We ship a shift-mode model because the chip's scan chains pass through
+The hand-off includes a shift-mode model because the chip's scan chains pass through
 ``scan_in`` and ``scan_out``, and in functional mode those ports have no arcs
 (``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` is gated to
 0). It is written at the slow and fast corners, where the chip's scan timing
@@ -165,13 +109,15 @@ OpenROAD's abstract writer counts the LEF SIZE from the origin, not from
 the die, which for a reduced abstract would claim the strip. The hand-off
 stage therefore writes the reduced abstract with ``ORIGIN 0.000 -64.260``,
 ``FOREIGN codling_bhd 0.000 -64.260`` and ``SIZE 1934.400 BY 1423.740``, as
-its views of the eighteenth attempt show. Its placement point is then its
+its views at ee748ca show. Its placement point is then its
 own southwest corner, which the chip places 64.26 um north of the base
 block's to keep the other edges' pins in place. ``make compare-pins`` passes
 on the two outlines' LEF abstracts and on their routed databases: every
 west, north, notch and east pin has the same name, layer and box, and the
-35 south pins keep their order and rise by exactly 64.26 um (run record
-Reduced outline, Eighteenth attempt).
+35 south pins keep their order and rise by exactly 64.26 um. At ee748ca it
+ran on the two signed-off databases and on their abstracts (run record
+Reduced outline, Twenty-third attempt; an excerpt of its table is committed
+with the run records).
 
 Pins
 ----
@@ -229,16 +175,18 @@ straps of one net repeat every 34.2 um, with VDD and VSS alternating
 height, from y = 0 to 1488.00 um, and under the notch to y = 991.18 um. The
 abstract gives them as 156 VDD and 154 VSS pin shapes, counting the short
 pieces at the die edges. The chip connects its grid to them from TopMetal2.
-Inside, the straps reach the Metal1 rails through full via stacks, and the
-SRAMs' Metal4 stripes through the straps that cross them.
+Inside, the straps reach the Metal1 rails through via stacks two cuts wide
+(0.70 um), and the SRAMs' Metal4 stripes through the straps that cross
+them.
 
-In ``make signoff`` of the base at commit a18d11d the static IR drop was 0.044%
-on VDD (0.527 mV) and 0.067% on VSS (0.804 mV) at 64.0 mW, the power of the
-testbench workload at the typical corner (run records, Closure by class,
-Sign-off). The requirement allows 3% a rail for the drops of all levels
-together. The block uses 1.5% of that on VDD and 2.2% on VSS, which leaves
-2.956% and 2.933% of the supply to the chip. We did not measure IR drop again
-for the hand-off.
+At sign-off at ee748ca the static IR drop of the base was 0.14% on VDD
+(1.69 mV) and 0.17% on VSS (2.04 mV) at 61.3 mW, and that of the reduced
+outline 0.17% on both (2.05 and 2.07 mV) at 61.1 mW, the power of the
+testbench workload at the typical corner, with ideal supplies on the
+TopMetal1 pin shapes. The requirement allows 3% a rail for the drops of all
+levels together. The block uses 5.7% of that (0.17 of 3 points) on each
+rail, which leaves 2.83% of the supply to the chip. IR drop was not
+measured again on the hand-off views.
 
 What the chip owns
 ------------------
@@ -262,40 +210,20 @@ at the pin. The models carry the insertion delay as their clock tree path
 arcs, and the check and clock-to-output values count from the edge at the
 pin. The chip should balance its tree to the mean insertion.
 
-Clock insertion from the ``clk`` pin to every register and SRAM clock pin
-(4,119 pins), with the extracted parasitics and without OCV derate (``make
-check-handoff`` on those views):
+The clock insertion from the ``clk`` pin to every register and SRAM clock
+pin, rising and falling, min to max, and the clock latency at the registers
+that capture the input ports (whose spread is the skew between port
+registers), are in the run record Hand-off figures at ee748ca for each
+outline, corner and mode, as ``make check-handoff`` read them with the
+extracted parasitics and without OCV derate.
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - rising edge, min to max
-     - falling edge, min to max
-     - input port registers, min to max
-   * - slow
-     - 1.770 to 2.222 ns
-     - 1.850 to 2.309 ns
-     - 1.866 to 1.997 ns
-   * - typical
-     - 1.161 to 1.530 ns
-     - 1.206 to 1.605 ns
-     - 1.221 to 1.324 ns
-   * - fast
-     - 0.820 to 1.137 ns
-     - 0.828 to 1.169 ns
-     - 0.863 to 0.950 ns
-
-The last column is the clock latency at the registers that capture the input
-ports, so its spread is the skew between port registers. That spread is
-0.130 ns at the slow corner, 0.103 ns at typical and 0.087 ns at fast.
-
-In ``make signoff`` of the base at commit a18d11d the port skew was 0.087 ns at
-the slow corner, 0.055 ns at typical and 0.053 ns at fast, over 243 port
-registers. Sign-off takes it as the largest distance between a port
-register's clock arrival and the mean arrival over the whole tree. That is a
-different measure from the spread above, and the two agree at 0.087 ns only
-by chance.
+Sign-off at ee748ca gives a mean clock arrival at the registers of 2.364 ns
+(base) and 2.326 ns (reduced) at the slow corner, 1.493 and 1.467 ns at
+typical, and 1.015 and 0.994 ns at fast, and a port skew of 0.179 ns (base)
+and 0.099 ns (reduced) at the slow corner. Sign-off takes the port skew as
+the largest distance between a port register's clock arrival and the mean
+arrival over the whole tree, which is a different measure from the spread
+in the hand-off record.
 
 Port timing
 -----------
@@ -311,56 +239,25 @@ block needs at its pins, counted from the edge at ``clk``.
 
    * - ports
      - SDC budget
-     - setup, slow
-     - hold, slow
-     - setup, fast
-     - hold, fast
    * - near_valid, near_data
      - 3.7 ns input, minimum 0
-     - 0.709 ns
-     - 1.492 ns
-     - 0.090 ns
-     - 0.712 ns
    * - far_valid, far_data
      - 4.2 ns input, minimum 0
-     - 0.986 ns
-     - 1.440 ns
-     - 0.170 ns
-     - 0.699 ns
    * - hit_valid, hit_config, hit_orbit, hit_data
      - 3.3 ns input, minimum 0
-     - 2.033 ns
-     - 1.443 ns
-     - 0.595 ns
-     - 0.714 ns
-   * - scan_in (shift model)
-     - 8.0 ns input, minimum 0
-     - -0.810 ns
-     - 1.331 ns
-     - -0.446 ns
-     - 0.663 ns
-
-The setup and hold columns are the worst over the group's pins, as ``make
-check-handoff`` on those views read them from the models. The hold
-values are large because they include the clock insertion: data from a chip
-register clocked at the same insertion as the block's registers meets them
-with its own clock-to-output.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - SDC budget
-     - clock to output at 10 fF, slow
-     - fast
    * - trig_valid, trig_status, trig_data
      - 4.2 ns output, minimum 0
-     - 2.362 to 2.777 ns
-     - 1.065 to 1.199 ns
+   * - scan_in (shift model)
+     - 8.0 ns input, minimum 0
    * - scan_out (shift model)
      - 8.0 ns output, minimum 0
-     - 2.569 to 3.476 ns
-     - 1.150 to 1.441 ns
+
+The models' setup and hold at the worst pin of each input group, and the
+clock-to-output of the trigger word and of ``scan_out`` at 10 fF, are in the
+run record Hand-off figures at ee748ca for both outlines. The hold values
+are large because they include the clock insertion: data from a chip
+register clocked at the same insertion as the block's registers meets them
+with its own clock-to-output.
 
 The shift budgets of 8.0 ns (a fifth of the shift period) are those of the
 shift SDC that sign-off timed. The interface description gives 10 ns.
@@ -446,11 +343,14 @@ mismatch. It runs these steps and reports each:
 
 The limit of that comparison is 5 ps, because both sides time the same
 paths in the same conditions and only the interpolation of the model's load
-table and its five-digit values can separate them. In ``make check-handoff`` on
-those views the largest difference was 1.0 ps at the slow, 0.9 ps at the
-typical and 1.0 ps at the fast corner, each on the trigger word's
-clock-to-output (``trig_data[7]``), and 1.0 ps for both shift models. Setup,
-hold and clock insertion agreed to 0.1 ps.
+table and its five-digit values can separate them. In ``make check-handoff``
+on the views at ee748ca (11 of 11 steps passed for each outline) the
+largest difference was 1.2 ps in the base and 0.8 ps in the reduced
+outline, each on the trigger word's clock-to-output; the figures for every
+model are in the run record Hand-off figures at ee748ca. That record is
+written by scripts/handoff_figures.py from the check's reports, which stops
+on any table line it cannot parse (seen on a copy of the reports with one
+line garbled).
 
 The models are written without ``set_load`` and without
 ``set_driving_cell``. With ``set_load`` kept, write_timing_model counts the
@@ -468,13 +368,9 @@ passes).
 Not covered
 -----------
 
-- The reduced outline's views are not built, and its abstract needs the
-  ORIGIN correction above.
 - No chip-level run has read the views. The stub top level is the nearest
-  we have.
+  stand-in in the project.
 - IR drop, DRC and LVS figures are sign-off's, not repeated for the
   hand-off.
-- The base's ECO rounds and sign-off ran in a copy of the build folder of
-  the clean run of commit 16cc646, not in an empty folder of their own
-  commit. A clean run of a18d11d matched it stage by stage through the final
-  stage and was stopped before the rounds.
+- The typical-corner models and SPEF are not signed off; sign-off times the
+  slow and fast corners.

@@ -570,3 +570,19 @@ corner (hold).
      - 0 at both routes
      - DRC (2,054 s) and LVS pass; route 1 h 28 min
      - 788,001 um2, 59.3%
+   * - both outlines, ``signoff run --release`` at edd71a8 on the build folders of ``sb25b`` and ``sb25r`` (``rel25b``, ``rel25r``; Codling-BHD release 1.0)
+     - sign-off: SIGNOFF PASS, 30 passed each (record included)
+     - +0.006 (base), +0.057 (reduced)
+     - 0.000
+     - +0.030 (base), +0.024 (reduced)
+     - as ``sb25b`` and ``sb25r``
+     - DRC and LVS pass
+     - as ``sb25b`` and ``sb25r``
+   * - both outlines, ``make check-handoff`` and ``make compare-pins`` on the views of ``sb25b`` and ``sb25r`` (Hand-off figures at ee748ca)
+     - 11 of 11 steps each; pin comparison passes on databases and abstracts
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
