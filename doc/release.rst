@@ -1,8 +1,8 @@
 Codling-BHD release 1.0
 =======================
 
-Release 1.0 of Codling-BHD (``codling_bhd``) is the commit that adds these
-notes, tagged ``release-1.0`` in the repository. Its
+Release 1.0 of Codling-BHD (``codling_bhd``) is the commit tagged
+``release-1.0`` in the repository. Its
 design files (RTL, bench, model, constraints, flow scripts, own checks and
 sign-off configuration) are those of commit ee748ca, from which both
 outlines were built and signed off; between ee748ca and the release commit
@@ -68,8 +68,9 @@ Runs that sign it off
        the 35 south pins in order and raised by 64.260 um (excerpt in
        runs/)
    * - CI
-     - ``bash .ci/run`` from a fresh clone of ee748ca with an empty HOME
-     - ``5 passed, 0 failed``, about 23 minutes
+     - ``bash .ci/run`` from a fresh clone with an empty HOME, at ee748ca
+       and at 21952f3 (the release notes' first commit)
+     - ``5 passed, 0 failed`` at both, in about 23 and 25 minutes
 
 Figures
 -------

@@ -59,9 +59,9 @@ with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 the floorplan check, and the reduced outline through global placement with
 its floorplan check. It ends with a line `N passed, N failed`. From a fresh
-clone with an empty HOME it gave `5 passed, 0 failed` at commit ee748ca in
-about 23 minutes, at the lowest priority beside both outlines' clean runs
-(earlier at 243790f, 30d49df and 7169d95). Outside this workspace the lock
+clone with an empty HOME it gave `5 passed, 0 failed` at commit 21952f3 in
+about 25 minutes, and at ee748ca in about 23 minutes at the lowest priority
+beside both outlines' clean runs (earlier at 243790f, 30d49df and 7169d95). Outside this workspace the lock
 check has no reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
