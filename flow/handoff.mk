@@ -158,8 +158,14 @@ EXPECT_FAILURE = if ( set -o pipefail; $(2) ); then echo "MISSED $(1)"; exit 1; 
 	grep -q '$(4)' $(3) || { echo "$(1) failed on something other than the planted fault"; exit 1; }; \
 	echo "CAUGHT $(1)"
 
+# The pin faults are compared with the base abstract. In the reduced outline that is the base build's own, and the
+# planted copies of the reduced abstract keep their south pins where the flow put them.
+BASE_HANDOFF ?= $(if $(filter base,$(OUTLINE)),$(HANDOFF),build/flow/handoff)
+BASE_ABSTRACT := $(BASE_HANDOFF)/codling_bhd.lef
+
 check-handoff-faults: $(HANDOFF_VIEWS) flow/plant_handoff_fault.py scripts/read_handoff.tcl scripts/check_handoff_gds.py \
 		scripts/compare_models.tcl scripts/compare_pins.tcl | $(SRAM_LIBS)
+	@test -f $(BASE_ABSTRACT) || { echo "no base abstract $(BASE_ABSTRACT): run make handoff in the base outline, or name its folder with BASE_HANDOFF"; exit 1; }
 	set -e; for fault in lef_pin_moved lef_south_raised lef_west_moved lib_arc_removed lib_truncated \
 		lib_corner_swapped gds_topmetal2; do \
 		$(call PLANT_HANDOFF,$$fault); mkdir -p $(HANDOFF_FAULTS)/$$fault/checks; \
@@ -182,12 +188,12 @@ check-handoff-faults: $(HANDOFF_VIEWS) flow/plant_handoff_fault.py scripts/read_
 	$(call EXPECT_FAILURE,slow arcs in the fast model,\
 		$(call COMPARE_MODEL,func,fast,$(HANDOFF_FAULTS)/lib_corner_swapped,$(HANDOFF_FAULTS)/lib_corner_swapped/checks),\
 		$(HANDOFF_FAULTS)/lib_corner_swapped/checks/compare_model_func_fast.log,differs from the block by more than)
-	$(MAKE) --no-print-directory compare-pins BASE_VIEW=$(HANDOFF)/codling_bhd.lef \
+	$(MAKE) --no-print-directory compare-pins BASE_VIEW=$(BASE_ABSTRACT) \
 		REDUCED_VIEW=$(HANDOFF_FAULTS)/lef_south_raised/codling_bhd.lef \
 		PIN_TABLE=$(HANDOFF_FAULTS)/lef_south_raised/checks/pin_comparison.txt \
 		PIN_LOG=$(HANDOFF_FAULTS)/lef_south_raised/checks/compare_pins.log
 	$(call EXPECT_FAILURE,west pin moved in the reduced abstract,\
-		$(MAKE) --no-print-directory compare-pins BASE_VIEW=$(HANDOFF)/codling_bhd.lef \
+		$(MAKE) --no-print-directory compare-pins BASE_VIEW=$(BASE_ABSTRACT) \
 		REDUCED_VIEW=$(HANDOFF_FAULTS)/lef_west_moved/codling_bhd.lef \
 		PIN_TABLE=$(HANDOFF_FAULTS)/lef_west_moved/checks/pin_comparison.txt \
 		PIN_LOG=$(HANDOFF_FAULTS)/lef_west_moved/checks/compare_pins.log,\

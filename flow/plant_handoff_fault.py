@@ -39,8 +39,17 @@ def move_rects(lines, pin, dy):
         raise ValueError(f"no RECT of pin {pin}")
 
 
-def south_pins(lines):
-    """Signal pins with a shape on the south edge, y = 0."""
+def die_bottom(lines):
+    """South edge of the abstract in um, from its ORIGIN."""
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["ORIGIN"]:
+            return -float(words[2])
+    return 0.0
+
+
+def south_pins(lines, bottom):
+    """Signal pins with a shape on the south edge."""
     names, name, signal = [], None, False
     for line in lines:
         words = line.split()
@@ -48,7 +57,7 @@ def south_pins(lines):
             name, signal = words[1], False
         elif words[:2] == ["USE", "SIGNAL"]:
             signal = True
-        elif words[:1] == ["RECT"] and signal and float(words[2]) == 0.0 and name not in names:
+        elif words[:1] == ["RECT"] and signal and float(words[2]) == bottom and name not in names:
             names.append(name)
     return names
 
@@ -82,13 +91,21 @@ def main():
     elif fault in ("lef_south_raised", "lef_west_moved"):
         # every south pin rises by the strip, which is no fault, and near_valid then moves by one track
         lines = read("codling_bhd.lef").splitlines(keepends=True)
-        raised = south_pins(lines)
-        for pin in raised:
-            move_rects(lines, pin, STRIP_UM)
+        bottom = die_bottom(lines)
+        if bottom == 0.0:
+            raised = south_pins(lines, bottom)
+            for pin in raised:
+                move_rects(lines, pin, STRIP_UM)
+            print(f"raised {len(raised)} south pins by {STRIP_UM} um")
+        elif bottom == STRIP_UM:
+            # A reduced abstract already has its south edge at the top of the strip. Its pins are left in place, and
+            # the copy is compared with the base abstract.
+            print(f"kept {len(south_pins(lines, bottom))} south pins of the reduced abstract at {bottom} um")
+        else:
+            raise ValueError(f"south edge at {bottom} um, neither the base nor the reduced outline")
         if fault == "lef_west_moved":
             move_rects(lines, "near_valid", TRACK_UM)
         replace("codling_bhd.lef", "".join(lines))
-        print(f"raised {len(raised)} south pins by {STRIP_UM} um")
     elif fault == "lib_arc_removed":
         # far_data[5] loses its setup check and keeps its hold check
         text = read("codling_bhd_slow.lib")
