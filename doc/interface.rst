@@ -277,8 +277,9 @@ Status registers
    * - r
      - content
    * - 0
-     - bits 31:24 0xB4 (identity), 23:16 TEMPLATES, 3 mask valid, 2 learning
-       orbit in progress, 1 synchronized, 0 run
+     - bits 31:24 0xB4 (identity), 23:16 TEMPLATES, 7:4 revision (0 in
+       release 1.0, 1 in release 1.1), 3 mask valid, 2 learning orbit in
+       progress, 1 synchronized, 0 run. Bits 15:8 are zero.
    * - 1
      - marker errors (unexpected and missing markers)
    * - 2
@@ -350,7 +351,7 @@ word after a first marker is that of slot 0, in phase 2 of slot 2.
    * - 16
      - halo
    * - 17
-     - clean crossing
+     - clean crossing. Release 1.1 also clears it when bit 31 is set.
    * - 22:18
      - matched-pair count
    * - 30:23
