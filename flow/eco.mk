@@ -47,9 +47,10 @@ $(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha256
 
 # SYNTHESIS
 # The patched RTL with the flow's own settings. Its netlist is what equivalence compares the ECO database with.
-# The stamp reads the patched RTL at run time, because a clean checkout has no copy yet when make starts.
+# The stamp reads the patched RTL at run time, because a clean checkout has no copy yet when make starts. A dry
+# run writes no copy, so it writes no stamp either.
 $(ECO_STAMPS)/eco_synth.sha256: $(ECO_SOURCE)/design.json FORCE
-	+@$(call STAMP,$(ECO_SOURCE)/rtl/*.sv flow/config.mk flow/codling_bhd_func.sdc)
+	+@if [ -d $(ECO_SOURCE)/rtl ]; then $(call STAMP,$(ECO_SOURCE)/rtl/*.sv flow/config.mk flow/codling_bhd_func.sdc); fi
 
 $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/eco_synth.sha256 | $(SRAM_LIBS)
 	mkdir -p $(ECO_LOGS)
