@@ -139,3 +139,12 @@ handoff-eco: $(ECO_BUILD)/release_1_1.done
 
 check-handoff-eco: $(ECO_BUILD)/release_1_1.done
 	$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF)
+
+# PINS AGAINST RELEASE 1.0
+# The ECO moves no pin, so its database is compared with the same outline's 1.0 database with no strip. The two
+# ECO databases are compared as the two outlines are:
+#   make compare-pins BASE_VIEW=build/flow_eco/6_final.odb REDUCED_VIEW=build/reduced_eco/6_final.odb
+.PHONY: compare-pins-eco
+compare-pins-eco: $(ECO_BUILD)/release_1_1.done
+	$(MAKE) --no-print-directory compare-pins BASE_VIEW=$(BUILD)/6_final.odb REDUCED_VIEW=$(ECO_BUILD)/6_final.odb \
+		STRIP_UM=0 PIN_TABLE=$(ECO_CHECKS)/pins_against_1_0.txt PIN_LOG=$(ECO_CHECKS)/compare_pins_1_0.log
