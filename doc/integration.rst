@@ -361,9 +361,58 @@ the trigger word comes out late against the block.
 ``$(BUILD)/faults/handoff`` and expects each check to fail on its fault: a
 pin of the abstract moved by one track, a 10 um square on TopMetal2 in the
 GDS, a setup arc removed from the slow model, the typical model cut in half,
-the slow model's arcs under the fast model's name, and a west pin moved in a
-reduced abstract whose south pins were raised by the strip (which alone
-passes).
+the slow model's arcs under the fast model's name, and a west pin moved in
+the reduced abstract, compared with the base abstract (``BASE_HANDOFF``,
+by default build/flow/handoff). In the base outline the reduced abstract is
+the base's own with its south pins raised by the strip, and in the reduced
+outline it is the outline's own abstract. The unplanted comparison must
+pass in both.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two things that the chip can see, and nothing at the
+block's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - trigger word bit 17 (clean)
+     - valid pair, no halo, no veto, run bit and mask valid
+     - the same, and bit 31 (input error) clear
+   * - status register 0 bits 7:4
+     - 0
+     - 1 (revision)
+
+Software tells the releases apart by bits 7:4 of register 0. The 1.1
+databases are the 1.0 databases with two gates and 150 spare cells added
+(build/flow_eco, build/reduced_eco, ``make release-1.1``). No cell moved,
+so pins, abstracts, outline, supply straps and the clock tree are those of
+1.0. ``make compare-pins-eco`` compares each ECO database with its 1.0
+database with no strip, and the two ECO databases are compared as the two
+outlines are.
+
+The spare cells stand in 15 clusters of ten (two NAND2, two NOR2, an
+inverter, a buffer, a 2:1 mux, an A21OI and two tie-low cells holding
+their inputs), beside the decision unit, the configuration registers, the
+updater and the template accumulators. Their places are in the run record
+Release 1.1 ECO. There is no spare flip-flop, so a later change that needs
+a register changes the base layers.
+
+``make handoff-eco`` and ``make check-handoff-eco`` write and read the
+views of the ECO database in ``$(ECO_BUILD)/handoff``, in the same form as
+release 1.0's. The abstract is the same file as release 1.0's. The timing
+models are not: the detailed router routed 105 nets of the 1.0 database
+again where their wires crossed the new cells' sites, five clock nets
+among them, so some registers' clock and some port nets changed a little.
+In the base models most values moved by under 0.1 ps, and the largest
+change is 26 ps on the clock-to-output of ``trig_data[8]`` at the slow
+corner (14 ps on ``trig_data[30]``, 13 ps on ``hit_data[19]``, 11 ps on
+``scan_in[0]``, 8 ps at the fast corner). The port budgets still pass at
+sign-off. Integration must use the 1.1 models with the 1.1 databases.
 
 Not covered
 -----------

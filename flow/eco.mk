@@ -148,3 +148,9 @@ check-handoff-eco: $(ECO_BUILD)/release_1_1.done
 compare-pins-eco: $(ECO_BUILD)/release_1_1.done
 	$(MAKE) --no-print-directory compare-pins BASE_VIEW=$(BUILD)/6_final.odb REDUCED_VIEW=$(ECO_BUILD)/6_final.odb \
 		STRIP_UM=0 PIN_TABLE=$(ECO_CHECKS)/pins_against_1_0.txt PIN_LOG=$(ECO_CHECKS)/compare_pins_1_0.log
+
+# Planted faults in the ECO views. In the reduced outline the pin faults are compared with the base ECO abstract.
+.PHONY: check-handoff-faults-eco
+check-handoff-faults-eco: $(ECO_BUILD)/release_1_1.done
+	$(MAKE) --no-print-directory check-handoff-faults $(ECO_HANDOFF) \
+		BASE_HANDOFF=$(if $(filter base,$(OUTLINE)),$(ECO_BUILD)/handoff,build/flow_eco/handoff)
