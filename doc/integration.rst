@@ -411,8 +411,11 @@ among them, so some registers' clock and some port nets changed a little.
 In the base models most values moved by under 0.1 ps, and the largest
 change is 26 ps on the clock-to-output of ``trig_data[8]`` at the slow
 corner (14 ps on ``trig_data[30]``, 13 ps on ``hit_data[19]``, 11 ps on
-``scan_in[0]``, 8 ps at the fast corner). The port budgets still pass at
-sign-off. Integration must use the 1.1 models with the 1.1 databases.
+``scan_in[0]``, 8 ps at the fast corner). In the reduced outline the
+largest changes are 12 ps in the functional models and 36 ps on
+``scan_out[6]`` in the slow shift model. The figures are in
+runs/handoff_release_1_1.txt. The port budgets still pass at sign-off.
+Integration must use the 1.1 models with the 1.1 databases.
 
 Not covered
 -----------
