@@ -172,4 +172,3 @@ layer-rc: | $(SRAM_LIBS)
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
-include flow/eco.mk

@@ -7,7 +7,7 @@ SIGNOFF_VARS = -D outline=$(OUTLINE) -D build=$(BUILD)
 FINAL_VIEWS := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/7_eco.odb
 TCLSH := /usr/bin/tclsh
 
-.PHONY: signoff signoff-release-1.0 ci check-scan check-reset-x check-port-clocks check-topmetal2 check-floorplan-final
+.PHONY: signoff ci check-scan check-reset-x check-port-clocks check-topmetal2 check-floorplan-final
 
 # Runs a script in the ORFS environment, as the flow's stages do, with its log under build/checks.
 CHECK_STAGE = mkdir -p $(CHECKS) && \
@@ -60,10 +60,9 @@ check-topmetal2: $(BUILD)/6_final.gds
 check-floorplan-final: $(BUILD)/6_final.odb
 	$(FLOORPLAN_FINAL)
 
-# SIGNOFF OF RELEASE 1.0
-# Rebuilds every view from the RTL, then runs the sign-off command and every own check before it fails. make signoff
-# runs this and then release 1.1 (flow/eco.mk).
-signoff-release-1.0: $(FINAL_VIEWS)
+# SIGNOFF
+# Rebuilds every view from the RTL, then runs the sign-off command and every own check before it fails.
+signoff: $(FINAL_VIEWS)
 	@mkdir -p $(CHECKS); passed=0; failed=0; \
 	$(call STEP,signoff,$(call SIGNOFF_VERDICT,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --record,signoff,PASS|OPEN)); \
 	$(call STEP,scan shift,$(SCAN_SHIFT)); \
@@ -78,7 +77,6 @@ signoff-release-1.0: $(FINAL_VIEWS)
 # The reduced outline's own placement rules (channel data, read-gate return, held ties, released keep-outs) run in
 # its outline only, so CI places it too.
 CI_SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-CI_ECO_SIGNOFF = signoff run signoff/codling_bhd_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco
 CI_EARLY = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --early $(BUILD)/3_place.odb --out build/signoff/early
 
 ci:
@@ -88,7 +86,5 @@ ci:
 	$(call STEP,signoff early,$(call SIGNOFF_VERDICT,$(CI_EARLY),ci_early,PASS|OPEN|PARTIAL)); \
 	$(call STEP,floorplan check,$(MAKE) --no-print-directory check-floorplan); \
 	$(call STEP,reduced outline through global placement,$(MAKE) --no-print-directory OUTLINE=reduced check-place check-floorplan); \
-	$(call STEP,release 1.1 sources: signoff lock design bench,$(MAKE) --no-print-directory eco-source && \
-		$(call SIGNOFF_VERDICT,$(CI_ECO_SIGNOFF),ci_eco_signoff,PASS|OPEN|PARTIAL)); \
 	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/ci_summary.txt; \
 	test $$failed -eq 0

@@ -981,6 +981,91 @@ def case_random(root, name, seed):
     return write_case(name, builder, root)
 
 
+def case_input_error(root):
+    builder = Builder(808)
+    rng = builder.random
+    templates = halo_templates(rng)[:8]
+    accept = builder.reset(0, 5)
+    cycle = configure(builder, templates, accept + 1, reads=(0,))
+
+    # Near positions sit far below the far ones, so no pair of plain tracklets meets a template
+    def near_plain():
+        return tracklet(rng.randint(-8000, -6000), rng.randint(-2000, 2000))
+
+    def far_plain():
+        return tracklet(rng.randint(-3000, 3000), rng.randint(-2000, 2000))
+
+    def words(plain, number):
+        return [station_word(plain(), plain()) if rng.random() < 0.5 else station_word(plain())
+                for _ in range(number)]
+
+    def kind_words(kind):
+        if kind == "clean":
+            return words(near_plain, rng.randint(1, 2)), words(far_plain, rng.randint(1, 2))
+        if kind == "near":
+            return words(near_plain, 3), words(far_plain, rng.randint(1, 2))
+        if kind == "far":
+            return words(near_plain, rng.randint(1, 2)), words(far_plain, 3)
+        if kind == "both":
+            return words(near_plain, 3), words(far_plain, 3)
+        if kind == "lone":
+            return words(near_plain, 3), []
+
+        # Halo pair, then a plain near word and a third that is dropped
+        bounds = rng.choice(templates)
+        near, far = pair(rng, (bounds[0] + bounds[1]) // 2, (bounds[2] + bounds[3]) // 2)
+        return [station_word(near), station_word(near_plain())] + words(near_plain, 1), [station_word(far)]
+
+    # Every error crossing has a clean control in the slot before or after it
+    sequence = ["clean", "near", "clean", "far", "near", "clean", "both", "clean", "halo", "clean", "lone", "clean"]
+
+    def crossings(orbit, first, kinds):
+        for offset, kind in enumerate(kinds):
+            near, far = kind_words(kind)
+            builder.crossing(builder.at(origin, orbit, first + offset), near, far)
+
+    def status_read(orbit, slot):
+        builder.config(read_packet(0), builder.at(origin, orbit, slot, 1))
+
+    # Two orbits and 200 slots of quiet counts, which set no veto bit
+    origin = cycle + 24
+    last_slot = 2 * SLOTS + 200
+    for absolute in range(last_slot):
+        orbit, slot = divmod(absolute, SLOTS)
+        start = builder.at(origin, orbit, slot)
+        if slot == 0:
+            builder.marker(start, (2, 1, 3, 2))
+        else:
+            builder.count(start, (2, 1, 3, 2))
+
+    # Learning orbit, run set and then clear
+    crossings(0, 20, sequence)
+    status_read(0, 40)
+    builder.config(control_packet(0), builder.at(origin, 0, 50, 1))
+    crossings(0, 60, sequence)
+    status_read(0, 80)
+    builder.config(control_packet(1), builder.at(origin, 0, 100, 1))
+    status_read(1, 100)
+
+    # Valid mask in orbit 2
+    crossings(2, 20, sequence + sequence)
+    status_read(2, 45)
+
+    # Veto bit 13 in slots 50 and 51, from counts of orbit 1
+    for slot in (50, 51):
+        builder.hit[builder.at(origin, 1, slot)] = (0, 0, count_word((2, 60, 3, 2)))
+    crossings(2, 50, ["clean", "near"])
+
+    # Run cleared and set again, which leaves the mask invalid to the end of the orbit
+    builder.config(control_packet(0), builder.at(origin, 2, 80, 1))
+    crossings(2, 100, sequence)
+    status_read(2, 120)
+    builder.config(control_packet(1), builder.at(origin, 2, 140, 1))
+    crossings(2, 160, sequence)
+    status_read(2, 180)
+    return write_case("input_error", builder, root)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the codling_bhd testbench cases.")
     parser.add_argument("--out", default="tests/cases", help="folder that receives one folder per case")
@@ -994,6 +1079,7 @@ def main():
         "config": case_config,
         "random_a": lambda root: case_random(root, "random_a", 606),
         "random_b": lambda root: case_random(root, "random_b", 707),
+        "input_error": case_input_error,
     }
     for name in arguments.cases or cases:
         cases[name](arguments.out)

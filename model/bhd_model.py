@@ -1,6 +1,7 @@
 TEMPLATES = 24
 SLOTS = 3564
 IDENTITY = 0xB4
+REVISION = 1
 
 # Cycles around a status change in which status bits 3:1 are not judged
 STATUS_GUARD = 12
@@ -281,7 +282,7 @@ class Model:
         veto = 0
         if run and window.mask_valid:
             veto = self.vetoes[(window.align, window.orbit - 1, window.slot)]
-        clean = run and window.mask_valid and any_valid and not halo and veto == 0
+        clean = run and window.mask_valid and any_valid and not halo and veto == 0 and not window.error
         word = window.slot
         word |= veto << 12
         word |= int(bool(run and halo)) << 16
@@ -436,7 +437,7 @@ class Model:
             return after, after, 0xFFFFFFFF
         if register != 0:
             return 0, 0, 0xFFFFFFFF
-        value = (IDENTITY << 24) | (TEMPLATES << 16)
+        value = (IDENTITY << 24) | (TEMPLATES << 16) | (REVISION << 4)
         mask = 0xFFFFFFFE
         if before == after:
             value |= after

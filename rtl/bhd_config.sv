@@ -49,6 +49,7 @@ module bhd_config #(
     localparam logic [6:0] OPCODE_SHIFT     = 7'h03;
     localparam logic [6:0] OPCODE_CONTROL   = 7'h04;
     localparam logic [6:0] OPCODE_READ      = 7'h05;
+    localparam logic [3:0] REVISION         = 4'd1;  // release 1.1
 
     logic             input_valid;
     logic             input_config;
@@ -184,6 +185,9 @@ module bhd_config #(
     // TEMPLATE COMMIT
     // A template completed in window S is armed in the next pass A and committed at the
     // end of the following pass C, which is the boundary between crossings S and S + 1.
+    // A marker that sets the phase back to 0 before pass C commits the armed template
+    // in its own cycle, so that markers two cycles apart neither hold the template back
+    // nor let the next template packet replace it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             commit_pending  <= 1'b0;
@@ -205,12 +209,12 @@ module bhd_config #(
         end
     end
 
-    assign template_commit = commit_armed && input_phase == 2'd2;
+    assign template_commit = commit_armed && input_phase != 2'd1;
 
     // STATUS REGISTERS
     always_comb begin
         case (index)
-            8'd0:    read_value = {8'hB4, 8'(TEMPLATES), 12'd0, mask_valid, learning, synced, run};
+            8'd0:    read_value = {8'hB4, 8'(TEMPLATES), 8'd0, REVISION, mask_valid, learning, synced, run};
             8'd1:    read_value = {16'd0, marker_errors};
             8'd2:    read_value = {16'd0, dropped_count};
             8'd3:    read_value = {16'd0, packet_errors};

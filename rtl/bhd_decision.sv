@@ -107,7 +107,7 @@ module bhd_decision (
         trigger_word[11:0]  = slot_number;
         trigger_word[15:12] = slot_mask_valid ? mask_bits : 4'd0;
         trigger_word[16]    = slot_run & halo_any;
-        trigger_word[17]    = slot_mask_valid & held_any_valid & !halo_any & mask_bits == 4'd0;
+        trigger_word[17]    = slot_mask_valid & held_any_valid & !halo_any & mask_bits == 4'd0 & !held_error;
         trigger_word[22:18] = matched_count;
         trigger_word[30:23] = group_hit;
         trigger_word[31]    = held_error;

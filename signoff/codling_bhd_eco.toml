@@ -31,11 +31,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 36 nets change their pins. The detailed router also routes again the neighbours whose wires crossed the sites
-# that the new cells took, about a hundred in the trial on each outline (137 base, 133 reduced).
+# 36 nets change their pins, and the tie nets of the spare cells are new. The bound leaves room for some
+# neighbours that the detailed router takes up again.
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 120
 
 [[mode]]
 name = "func"

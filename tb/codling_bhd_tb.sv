@@ -54,6 +54,7 @@ module codling_bhd_tb;
   // CLOCK
   realtime period_ns;
   string   case_name;
+  string   cases_folder;
   string   folder;
 
   initial begin
@@ -230,7 +231,9 @@ module codling_bhd_tb;
     replies_seen = 0;
 
     #0;
-    folder = {"tests/cases/", case_name, "/"};
+    cases_folder = "tests/cases/";
+    void'($value$plusargs("cases=%s", cases_folder));
+    folder = {cases_folder, case_name, "/"};
     $readmemh({folder, "case.hex"}, case_info);
     cycles = case_info[0];
     check_from = case_info[1];
