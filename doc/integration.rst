@@ -259,8 +259,7 @@ are large because they include the clock insertion: data from a chip
 register clocked at the same insertion as the block's registers meets them
 with its own clock-to-output.
 
-The shift budgets of 8.0 ns (a fifth of the shift period) are those of the
-shift SDC that sign-off timed. The interface description gives 10 ns.
+The shift budgets of 8.0 ns are a fifth of the shift period.
 
 Notes for the chip's analysis:
 

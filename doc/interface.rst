@@ -129,7 +129,7 @@ Budgets count from the mean clock arrival at the block's registers.
      - 0 ns
 
 Every input is assumed driven by an ``sg13g2_buf_4`` and every output loaded
-with 10 fF. In shift mode, ``scan_in`` and ``scan_out`` have 10 ns budgets
+with 10 fF. In shift mode, ``scan_in`` and ``scan_out`` have 8.0 ns budgets
 against the 40 ns shift clock.
 
 Tracklet words
@@ -256,6 +256,8 @@ word that reaches an idle parser is never taken as a header.
      - ignored
      - 0
 
+Header bits that no field names are ignored.
+
 Packet errors, each counted in the packet error counter:
 
 - an unknown opcode (the header is dropped),
@@ -278,8 +280,9 @@ Status registers
      - content
    * - 0
      - bits 31:24 0xB4 (identity), 23:16 TEMPLATES, 7:4 revision (0 in
-       release 1.0, 1 in release 1.1), 3 mask valid, 2 learning orbit in
-       progress, 1 synchronized, 0 run. Bits 15:8 are zero.
+       release 1.0, 1 in release 1.1), 3 mask valid (that of the last
+       trigger word; a synchronizing marker clears it), 2 learning orbit in
+       progress, 1 synchronized, 0 run
    * - 1
      - marker errors (unexpected and missing markers)
    * - 2
@@ -300,6 +303,8 @@ Status registers
      - half r - 8: bits 7:0 gain, 15:8 offset
    * - others
      - zero
+
+Bits that the table does not name read zero.
 
 Counters are 16 bits, saturate at 0xFFFF, and are cleared only by reset.
 Stray words are counted whether or not the block is synchronized. Dropped
@@ -369,13 +374,13 @@ replies are already waiting when a read is queued, the read gets no reply and
 the overflow counter counts it. At two configuration words a window, the
 queue cannot overflow. A counter event whose cause arrived at the ports at
 least four cycles before a read's header is included in that read's value; a
-nearer one may or may not be.
+nearer one may or may not be. Nothing that arrives in or after the cycle of a
+read's header is included in its reply.
 
-The phase of an output cycle is the timebase phase of that cycle, with one
-exception: the output in the cycle of a synchronizing marker (first marker or
-resynchronization) and in the cycle after it keeps the phase of the old
-alignment (see the specification, Dropped crossings). Before
-the first marker after reset the phase still counts from reset, so replies
+The phase of an output cycle is its timebase phase in one alignment. The
+output of cycle t follows the alignment of the last synchronizing marker at or
+before cycle t - 2 (see the specification, Dropped crossings). Where no
+marker came at or before cycle t - 2, the phase counts from reset, so replies
 work unsynchronized. A resynchronization moves the phase, and a waiting reply
 then takes the next phase-0 or phase-1 cycle of the new alignment.
 
@@ -430,7 +435,8 @@ Meeting requests
      - any configuration register
      - a write whose last word arrives within four cycles before a
        synchronizing marker applies from slot 0 or slot 1 of the new
-       alignment: the order is free
+       alignment: the order is free. With several such markers, the order is
+       free for slot 0 of each, and every later crossing uses the new value
    * - status read and counter event
      - counters
      - events four or more cycles before the read are counted in the reply;

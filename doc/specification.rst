@@ -189,7 +189,9 @@ either the first after reset or a resynchronization:
 
 - every crossing whose window began in one of the six cycles c - 6 to c - 1
   gets no trigger word, and each one is counted in the dropped-crossing
-  counter,
+  counter. A first marker drops and counts nothing, since no crossing exists
+  before it. A crossing is counted once, however many markers fall within its
+  six cycles,
 - a crossing whose window began at c - 7 or earlier leaves as usual. The word
   of c - 7 leaves in cycle c + 1, which is phase 1 of the new alignment,
 - the output in cycle c + 1 is chosen by the old alignment, as a trigger word
