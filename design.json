@@ -25,7 +25,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 10,
-    "plusargs": ["+case=workload", "+case=reset", "+case=marker", "+case=mask", "+case=config", "+case=random_a", "+case=random_b", "+case=input_error"]
+    "plusargs": ["+case=workload", "+case=reset", "+case=marker", "+case=mask", "+case=config", "+case=random_a", "+case=random_b", "+case=input_error", "+case=template_burst"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bhd_model.py",

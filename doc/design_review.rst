@@ -524,15 +524,18 @@ path is found, and the worst-pin parser reads the installed report format.
 Release 1.1 ECO
 ---------------
 
-The plan's release 1.1 section was reviewed against the requirements before
-the ECO was built (E1 to E4). The specification's section Release 1.1 was
-then read by a reviewer with no part in it, against the requirements, the
-1.0 gate netlist of the base outline and the trial ECO databases (E5 to
-E9). The reviewer worked the clean gate's D cone in the netlist for a
-trigger load, a reply, an idle cycle, reset and scan shift, and the
-revision gate for all 256 register indices with every combination of the
-bit-4 inputs (262,144 cases), and found both gates exact. The reviewer did
-not run the equivalence or sign-off checks.
+Release 1.1 was first made as an ECO on each outline's 1.0 database. The
+plan of that ECO was read against the requirements before the ECO was built
+(E1 to E4), and its description against the requirements, the 1.0 gate
+netlist of the base outline and the trial ECO databases (E5 to E9). The
+clean gate's D cone was worked in the netlist for a trigger load, a reply,
+an idle cycle, reset and scan shift, and the revision gate for all 256
+register indices with every combination of the bit-4 inputs (262,144
+cases). Both gates were exact. That reading ran no equivalence or sign-off
+check. E10 and E11 came after the trial, and release 1.1 is now a new
+layout of its own sources (run record Release 1.1 layout), so E1 to E9
+describe the ECO form only, whose scripts stay in the tree and run at
+commit 59964a9.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +566,8 @@ not run the equivalence or sign-off checks.
        make run built or signed off the ECO databases.
      - ``make signoff`` runs the 1.0 steps unchanged and then the ECO, its
        own sign-off run and the own checks on its database.
-     - clean ``make signoff`` runs of both outlines (runs/release_1_1.rst)
+     - not covered: no clean ``make signoff`` of the ECO form is recorded
+       (E11)
    * - E3
      - medium
      - Run in the 1.0 build folder, the final stage writes 6_final.* over
@@ -574,8 +578,8 @@ not run the equivalence or sign-off checks.
        final views and extraction. Order: edit, place, route, antennas and
        fill, final stage, then the rounds while its extraction shows
        violations.
-     - clean ``make signoff`` runs; the 1.0 databases equal those of
-       release 1.0
+     - the trial ECO runs on copies of the 1.0 databases; no clean
+       ``make signoff`` of the ECO form is recorded (E11)
    * - E4
      - low
      - With the documents inside the patch, the interface description
@@ -584,7 +588,7 @@ not run the equivalence or sign-off checks.
      - The documents state both releases, and the patch holds only RTL,
        model, testbench and cases.
      - Codling-BHD interface (status registers, trigger word); Codling-BHD
-       specification (Trigger word, Release 1.1)
+       specification (Trigger word)
    * - E5
      - high
      - The patch as first drawn held only the RTL. Every case reads status
@@ -607,9 +611,8 @@ not run the equivalence or sign-off checks.
      - A bound of 120 nets routed again is below the trial's 137 (base)
        and 133 (reduced). About a hundred neighbours whose wires crossed
        the new cells' sites are routed again by the detailed router.
-     - The goal is 150, with the cause stated beside it in the
-       configuration.
-     - goals check of codling_bhd_eco-base and -reduced
+     - The goal was raised to 150 to fit the trial, which E11 undoes.
+     - E11
    * - E8
      - low
      - Should the final stage show a violation, the 1.0 timing rounds
@@ -628,3 +631,24 @@ not run the equivalence or sign-off checks.
      - The specification says so. Equivalence proves the gate for this
        configuration.
      - equiv check of the ECO configurations
+   * - E10
+     - high
+     - A completed template write waits for phase 2 before it commits.
+       Markers two cycles apart set the phase back to 0 before it gets
+       there, and the next template packet's last word then replaces the
+       waiting write, which is lost until it is written again. The ECO form
+       carries the same fault.
+     - An armed write commits in any cycle whose phase is not 1, so a
+       marker's own cycle commits it. The fix is in the RTL, so release
+       1.1 is laid out again from its sources.
+     - ``+case=template_burst``, which fails on the RTL before the fix;
+       sign-off runs of the new layout (run record Release 1.1 layout)
+   * - E11
+     - medium
+     - The ECO configuration as committed was never run in a recorded
+       sign-off, and its bound on nets routed again had been raised from
+       120 to 150 to fit the trial's 137 and 133.
+     - The bound is 120 again, and the miss stands in signoff/pending with
+       the trial's figures. The ECO form is not signed off and is not
+       released.
+     - signoff/pending

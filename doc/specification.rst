@@ -431,85 +431,6 @@ every bank in every bench run, so the data are stable for the whole second
 cycle. The
 256x64 mask SRAM (5.0 to 5.5 ns) is read in one cycle without an exception.
 
-Release 1.1
------------
-
-Release 1.1 makes one functional change after hand-off, as an ECO on the
-signed-off release 1.0 database of each outline:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - release 1.0
-     - release 1.1
-   * - clean bit (trigger word bit 17)
-     - valid pair, no halo, no veto bit, run bit and mask valid
-     - the same, and input error (bit 31) clear
-   * - status register 0 bits 7:4
-     - 0
-     - revision, reads 1
-
-Release 1.0's RTL, flow scripts and ``make signoff`` steps are kept as they
-were signed off, so make still rebuilds both 1.0 databases exactly. The RTL,
-model, testbench and case changes of 1.1 are a patch (``eco/``) that make
-applies to a copy of the sources in ``build/eco_source``. The patched RTL is
-synthesized with the flow's own settings, and equivalence compares the ECO
-database with that netlist. The documents describe both releases.
-
-We do not copy the resynthesized cones into the database. The clean bit's
-resynthesized cone reaches about 115 driver nets (the OR of the template
-accumulators, the mask word select and the mask-validity flags), and a copy
-beside the output register would add a load to each. The accumulator outputs
-end the base's worst paths, which had 6 ps of setup margin. Only the logic
-between each changed register and nets that the 1.0 netlist already has is
-added:
-
-- Clean bit. Bit 17 of every status reply is zero (register 0 carries
-  TEMPLATES = 24 in bits 23:16), so the 1.0 netlist's D input of the output
-  register's bit 17 is the trigger load ANDed with the clean rule, with no
-  reply term. One gate at that input (``eco_clean_gate``, NOR with one
-  inverted input) clears it while the held error flag is set. It reads the
-  flag's own register, which also feeds bit 31. The gate is exact only while
-  reply bit 17 stays zero. Equivalence with the resynthesized RTL proves it
-  for this configuration.
-- Revision field. Synthesis merged the reply queue's bits 31:16 of each entry
-  into one register-0 decode, and all four entries read bit 4 of the read
-  value through one inverted net. One AND gate (``eco_revision_gate``) of that
-  net and the inverted decode gives bit 4 as (register 0) or (the old bit 4).
-  Bits 7:5 and 15:8 stay zero.
-
-The new cells stand in free sites beside their loads, and no start cell moves.
-Only the nets whose pins change are routed again, by incremental global and
-detailed route. The spare cells go in with the same change, since the base
-layers change anyway. Each of 15 clusters holds two NAND2, two NOR2, an
-inverter, a buffer, a 2:1 mux and an A21OI, with two tie-low cells holding
-their inputs (eight inputs each, within the kit's fanout limit of 8) and their
-outputs open. Four clusters stand beside the decision unit's registers, four
-beside the configuration registers, four beside the updater's pipeline
-registers and three beside the matcher's template accumulators. All are
-marked dont_touch. There are no spare flip-flops, because a register needs a
-clock sink, and a leaf net that gains one changes the clock tree that the
-frozen check keeps. A later change that needs a register changes the base
-layers.
-
-Each outline's ECO runs in a build folder of its own (``build/flow_eco``,
-``build/reduced_eco``), seeded with a copy of that outline's 1.0 final views
-and extraction, so the 1.0 database is never written and stays the frozen
-start. The order is: edit, place, incremental route, antenna repair and fill,
-the final stage, and then the 1.0 timing rounds only while the final stage's
-extraction shows a violation. Each step saves its database. One script
-(``flow/eco_patch.tcl``) serves both outlines.
-
-Each outline's ECO has its own sign-off configuration
-(``signoff/codling_bhd_eco.toml``, named ``codling_bhd_eco-base`` and
-``codling_bhd_eco-reduced``) with the same locked limits, modes, corners and
-port budgets. Its frozen table starts from the outline's 1.0 final database
-and keeps ports, pins, pin order, outline, clock tree and placement. Its goals
-bound the cells added, removed and moved and the nets routed again.
-``make signoff`` runs the 1.0 steps as they are, then the ECO, its sign-off
-run and the own checks on the ECO database.
-
 Verification
 ------------
 

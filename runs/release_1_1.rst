@@ -1,14 +1,20 @@
 Release 1.1 ECO
 ===============
 
-Release 1.1 clears the clean bit on an input error and reads 1 in status
-register 0 bits 7:4 (Codling-BHD specification, Release 1.1). It is made as
-an ECO on each outline's release 1.0 final database by flow/eco_patch.tcl,
-in build/flow_eco and build/reduced_eco, with the 1.0 antenna, fill, final
-and check stages after it. The trial below ran the ECO on copies of the
-signed-off 1.0 databases of ``sb25b`` and ``sb25r`` (folders ``eco_b`` and
-``eco_r``, 5 threads), and ``make release-1.1`` then reproduced the base
-trial exactly through make (same 6_final.def).
+Release 1.1 was first made as an ECO on each outline's release 1.0 final
+database by flow/eco_patch.tcl, in build/flow_eco and build/reduced_eco,
+with the 1.0 antenna, fill, final and check stages after it. The trial
+below ran the ECO on copies of the signed-off 1.0 databases of ``sb25b``
+and ``sb25r`` (folders ``eco_b`` and ``eco_r``, 5 threads), and ``make
+release-1.1`` then reproduced the base trial exactly through make (same
+6_final.def).
+
+The ECO form is not signed off and is not released. Its configuration as
+committed was never run in a recorded sign-off, its goal on nets routed
+again (120) is missed by the trial's figures (signoff/pending), and its RTL
+carries the lost template write that release 1.1 mends. Release 1.1 is now
+a new layout of its own sources (run record Release 1.1 layout). The ECO's
+make targets and scripts stay in the tree and run at commit 59964a9.
 
 Patch
 -----
@@ -139,7 +145,8 @@ changed:
 - frozen: ``except = ["FILLER_*"]`` matched no change. Fill cells are not
   counted, and their names follow their sites, so the entry was removed.
 - goals: nets routed again 137 and 133 against a bound of 120. The bound
-  is now 150, with the cause beside it.
+  was raised to 150 after the trial and is back at 120, with the miss in
+  signoff/pending.
 - record: runs/signoff.csv had no row for the ECO configurations, which a
   run with ``--record`` writes.
 
@@ -177,4 +184,4 @@ What failed on the way
   them. Only nets whose pins changed are now routed again (36).
 
 Not checked: the layout of the spare cells against a later metal-only
-change; the trial figures stand until the clean runs below repeat them.
+change, and a sign-off of the ECO configuration as committed.
