@@ -1,5 +1,6 @@
-# RELEASE 1.1
-# Release 1.0's RTL, scripts and databases stay as they are. The patch holds the RTL, model, testbench and case
+# RELEASE 1.1 ECO
+# The Makefile does not include this file. Its targets build the ECO form of release 1.1 at commit 59964a9, where
+# the sources are release 1.0's. Release 1.0's RTL, scripts and databases stay as they are. The patch holds the RTL, model, testbench and case
 # changes of release 1.1 and is applied to a copy of those sources. Each outline's ECO runs in a folder of its own,
 # seeded with a copy of that outline's release 1.0 final views, so that the 1.0 database stays the frozen start.
 ECO_PATCH := eco/release_1_1.patch

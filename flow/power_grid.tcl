@@ -22,7 +22,8 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 13.1 -pitch 
 # the strap or, cut down to one array in the middle, left 960 um of rail to feed the west end (77 mV of drop).
 # A full-width stack is 4.0 um wide at every rail crossing (every 7.56 um along each strap) and blocked about 23%
 # of the Metal2 and Metal4 tracks; two columns of cuts (a stack 0.70 um wide) keep every crossing and leave those
-# tracks to signals. Each crossing carries a few microamperes, so two cuts add no drop that the IR check can read.
+# tracks to signals. Two cuts raised the static drop from 0.03% (VDD) and 0.10% (VSS) to 0.14% and 0.17% in the
+# base sign-off at ee748ca, within the 3% limit.
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM GRIDS

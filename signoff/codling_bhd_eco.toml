@@ -1,6 +1,6 @@
 include = "signoff/codling_bhd.limits.toml"
-# Release 1.1: the ECO on release 1.0's final database, with the patched sources that make writes to
-# build/eco_source. The reduced outline runs with -D outline=reduced -D build=build/reduced -D eco=build/reduced_eco.
+# The ECO form of release 1.1 on release 1.0's final database, with the patched sources that make writes to
+# build/eco_source at commit 59964a9. The reduced outline runs with -D outline=reduced -D build=build/reduced -D eco=build/reduced_eco.
 design = "build/eco_source/design.json"
 name = "codling_bhd_eco-$outline"
 
