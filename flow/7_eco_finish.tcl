@@ -40,6 +40,99 @@ proc violating_pins {report} {
     return $pins
 }
 
+# GUIDES KEPT
+# An incremental global route writes every net's guides again on gcells counted from y = 0. In the reduced outline
+# the die starts at y = 64.26 um, so untouched nets' guides came back 6.66 um below their pins and the detailed
+# router stopped on them (DRT-0218), as in the ECO round (flow/7_eco.tcl). Every net's guides are kept, untouched
+# nets get their own back, and a net with a new diode whose guides left the grid gets guides over its pins' box.
+proc grid_lines {pattern die_min die_max} {
+    lassign $pattern origin count step
+    return [list $origin $step $die_min $die_max]
+}
+proc on_grid {value lines} {
+    lassign $lines origin step die_min die_max
+    return [expr {$value == $die_min || $value == $die_max || ($value - $origin) % $step == 0}]
+}
+proc guides_off_grid {net} {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {![on_grid [$box xMin] $::grid_x] || ![on_grid [$box xMax] $::grid_x]
+            || ![on_grid [$box yMin] $::grid_y] || ![on_grid [$box yMax] $::grid_y]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc box_guides {net} {
+    lassign $::grid_x origin_x step_x die_x0 die_x1
+    lassign $::grid_y origin_y step_y die_y0 die_y1
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach pin [concat [lmap iterm [$net getITerms] {$iterm getBBox}] \
+        [lmap bterm [$net getBTerms] {[lindex [$bterm getBPins] 0] getBBox}]] {
+        set x0 [expr {min($x0, [$pin xMin])}]
+        set y0 [expr {min($y0, [$pin yMin])}]
+        set x1 [expr {max($x1, [$pin xMax])}]
+        set y1 [expr {max($y1, [$pin yMax])}]
+    }
+    set x0 [expr {max($die_x0, $origin_x + (int($x0) - $origin_x) / $step_x * $step_x)}]
+    set y0 [expr {max($die_y0, $origin_y + (int($y0) - $origin_y) / $step_y * $step_y)}]
+    set x1 [expr {$origin_x + ((int($x1) - $origin_x) / $step_x + 1) * $step_x}]
+    set y1 [expr {$origin_y + ((int($y1) - $origin_y) / $step_y + 1) * $step_y}]
+    set x1 [expr {$die_x1 - $x1 < $step_x ? $die_x1 : $x1}]
+    set y1 [expr {$die_y1 - $y1 < $step_y ? $die_y1 : $y1}]
+    $net clearGuides
+    foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+}
+proc keep_guides {block} {
+    set kept [dict create]
+    foreach net [$block getNets] {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+                [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        if {[llength $guides]} {
+            dict set kept [$net getName] $guides
+        }
+    }
+    return $kept
+}
+proc restore_guides {block kept diode_nets} {
+    set restored 0
+    set boxed 0
+    foreach net [$block getNets] {
+        if {![guides_off_grid $net]} continue
+        if {[lsearch -exact $diode_nets $net] >= 0} {
+            box_guides $net
+            incr boxed
+            continue
+        }
+        if {![dict exists $kept [$net getName]]} {
+            error "net [$net getName] has guides off the gcell grid and none kept"
+        }
+        $net clearGuides
+        foreach guide [dict get $kept [$net getName]] {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested connected jumper
+            set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $created setIsConnectedToTerm $connected
+            $created setIsJumper $jumper
+        }
+        incr restored
+    }
+    puts "antenna guides: put back on $restored untouched nets, box guides on $boxed nets with a new diode"
+}
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+    error "7_eco_routed.odb holds no gcell grid"
+}
+set die [$block getDieArea]
+set ::grid_x [grid_lines [$gcell_grid getGridPatternX 0] [$die xMin] [$die xMax]]
+set ::grid_y [grid_lines [$gcell_grid getGridPatternY 0] [$die yMin] [$die yMax]]
+
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 # Numbering goes on from the diodes of earlier rounds.
 set diodes 0
@@ -57,6 +150,8 @@ for {set round 0} {$round < 3} {incr round} {
             lappend locked $inst
         }
     }
+    set kept_guides [keep_guides $block]
+    set diode_nets {}
     global_route -start_incremental
     foreach pin $pins {
         set slash [string last / $pin]
@@ -66,6 +161,7 @@ for {set round 0} {$round < 3} {incr round} {
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         set net [$iterm getNet]
+        lappend diode_nets $net
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -79,6 +175,7 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_placement
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/7_eco_antennas_congestion.rpt
+    restore_guides $block $kept_guides $diode_nets
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
