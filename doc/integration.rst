@@ -370,7 +370,7 @@ pass in both.
 Release 1.1
 -----------
 
-Release 1.1 changes two things that the chip can see, and nothing at the
+Release 1.1 changes three things that the chip can see, and nothing at the
 block's edge:
 
 .. list-table::
@@ -385,36 +385,17 @@ block's edge:
    * - status register 0 bits 7:4
      - 0
      - 1 (revision)
+   * - template write before or between markers two cycles apart
+     - can be lost when a second template write completes before the
+       markers end
+     - applies from slot 0 or slot 1 of the last alignment
 
-Software tells the releases apart by bits 7:4 of register 0. The 1.1
-databases are the 1.0 databases with two gates and 150 spare cells added
-(build/flow_eco, build/reduced_eco, ``make release-1.1``). No cell moved,
-so pins, abstracts, outline, supply straps and the clock tree are those of
-1.0. ``make compare-pins-eco`` compares each ECO database with its 1.0
-database with no strip, and the two ECO databases are compared as the two
-outlines are.
-
-The spare cells stand in 15 clusters of ten (two NAND2, two NOR2, an
-inverter, a buffer, a 2:1 mux, an A21OI and two tie-low cells holding
-their inputs), beside the decision unit, the configuration registers, the
-updater and the template accumulators. Their places are in the run record
-Release 1.1 ECO. There is no spare flip-flop, so a later change that needs
-a register changes the base layers.
-
-``make handoff-eco`` and ``make check-handoff-eco`` write and read the
-views of the ECO database in ``$(ECO_BUILD)/handoff``, in the same form as
-release 1.0's. The abstract is the same file as release 1.0's. The timing
-models are not: the detailed router routed 105 nets of the 1.0 database
-again where their wires crossed the new cells' sites, five clock nets
-among them, so some registers' clock and some port nets changed a little.
-In the base models most values moved by under 0.1 ps, and the largest
-change is 26 ps on the clock-to-output of ``trig_data[8]`` at the slow
-corner (14 ps on ``trig_data[30]``, 13 ps on ``hit_data[19]``, 11 ps on
-``scan_in[0]``, 8 ps at the fast corner). In the reduced outline the
-largest changes are 12 ps in the functional models and 36 ps on
-``scan_out[6]`` in the slow shift model. The figures are in
-runs/handoff_release_1_1.txt. The port budgets still pass at sign-off.
-Integration must use the 1.1 models with the 1.1 databases.
+Software tells the releases apart by bits 7:4 of register 0. Release 1.1 is
+a new layout of its own sources by the same flow, floorplan, pin script and
+grid as release 1.0, so its outline, pin places and supply straps are those
+of release 1.0, while its cells, wires, clock tree, parasitics and timing
+models are new. Integration must use the 1.1 views with the 1.1 databases.
+Their figures are in the run record Release 1.1 layout.
 
 Not covered
 -----------

@@ -1,5 +1,15 @@
-Codling-BHD release 1.0
-=======================
+Codling-BHD releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is not made yet. Its base outline is signed off at commit
+8335094 (run record Release 1.1 layout), and its reduced outline's sign-off
+run is not finished.
+
+Release 1.0
+-----------
 
 Release 1.0 of Codling-BHD (``codling_bhd``) is the commit tagged
 ``release-1.0`` in the repository. Its
@@ -10,7 +20,7 @@ only runs/signoff.csv (the record written by those runs), the layout
 pictures and documents changed.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of the block (rtl/), the self-checking testbench (tb/), the reference
   model and its case generator (model/, tests/cases/).
@@ -29,7 +39,7 @@ Contents
   runs/.
 
 Runs that sign it off
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +83,7 @@ Runs that sign it off
      - ``5 passed, 0 failed`` at both, in about 23 and 25 minutes
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +114,7 @@ Figures
      - 2,754,083 um2 (bounding box, 1,934.40 x 1,423.74 um)
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 - The comment over the core grid's via connection in flow/power_grid.tcl
   says that two cuts add no drop that the IR check can read. Sign-off read
@@ -125,5 +135,6 @@ Listed misses
   then failed in its pin-comparison part: that part takes the outline's own
   abstract as the base and a copy raised by the strip as the reduced one,
   which holds only for the base outline, so in the reduced outline it
-  compares pins raised twice. The target serves the base outline only; the
+  compares pins raised twice. The target served the base outline only; the
   pin comparison itself passed on both outlines' abstracts and databases.
+  The target is mended after the release (commit 7067adb).

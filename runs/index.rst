@@ -570,7 +570,7 @@ corner (hold).
      - 0 at both routes
      - DRC (2,054 s) and LVS pass; route 1 h 28 min
      - 788,001 um2, 59.3%
-   * - both outlines, ``signoff run --release`` at edd71a8 on the build folders of ``sb25b`` and ``sb25r`` (``rel25b``, ``rel25r``; Codling-BHD release 1.0)
+   * - both outlines, ``signoff run --release`` at edd71a8 on the build folders of ``sb25b`` and ``sb25r`` (``rel25b``, ``rel25r``; Codling-BHD releases, Release 1.0)
      - sign-off: SIGNOFF PASS, 30 passed each (record included)
      - +0.006 (base), +0.057 (reduced)
      - 0.000

@@ -7,15 +7,16 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: both outlines are signed off from one clean `make signoff` each at commit ee748ca: `SIGNOFF PASS codling_bhd-base` and `SIGNOFF PASS codling_bhd-reduced`, 29 checks each, and the own checks (scan shift, four-state reset, port-register clocks, TopMetal2, floorplan on the final database) 6 of 6 in each.** Release 1.0 (tag `release-1.0`, Codling-BHD release 1.0 in doc/) is made: `signoff run --release` passed for both outlines (30 checks each, record included, nothing open) on those runs' databases, and the hand-off views of both outlines, built from the signed-off databases, passed `make check-handoff` 11 of 11 each; `make compare-pins` passes on both databases and both LEF abstracts.
+**Status: release 1.1 is being signed off from its own sources. The base outline is signed off from one clean `make signoff` at commit 8335094 (run `sb29b`): `SIGNOFF PASS codling_bhd-base`, 29 checks, own checks 6 of 6, and its hand-off views pass `make check-handoff` 11 of 11 with every planted fault caught. The reduced outline is not signed off yet:** its clean run at 8335094 stopped in the first ECO round's antenna step (DRT-0218, guides moved off the reduced die's gcell grid), which commit 2b44d4b mends, and its `make OUTLINE=reduced signoff` at 2b44d4b is running (run record Release 1.1 layout).
 
-![Routed layout, base outline, signed off at ee748ca (scripts/layout_picture.tcl, cells and macros only, shrunk with ImageMagick): eight SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
+Release 1.0 stays buildable at its tag (`release-1.0`, signed off at ee748ca; Codling-BHD releases, in doc/). Release 1.1 clears the clean bit (trigger word bit 17) on an input error, reads revision 1 in status register 0 bits 7:4, and commits an armed template write at a synchronizing marker, so that markers two cycles apart no longer lose it. It is a new layout of its own RTL by the 1.0 flow, not an ECO. The ECO form of release 1.1 on the 1.0 databases was tried and is not signed off (run record Release 1.1 ECO, signoff/pending).
 
-The reduced outline's picture is runs/reduced_layout.png. The head differs from ee748ca in the record of those runs (runs/signoff.csv), the layout pictures, documents, and scripts/handoff_figures.py (which writes the hand-off figures record and is not part of the build).
+![Routed layout of release 1.1, base outline, signed off at 8335094 (scripts/layout_picture.tcl, cells and macros only, shrunk with ImageMagick): eight SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
 
 ## Targets
 
-Figures come from `make signoff` (base) and `make OUTLINE=reduced signoff`
+This table still gives release 1.0's figures; release 1.1's base figures are
+in the run record Release 1.1 layout. Figures come from `make signoff` (base) and `make OUTLINE=reduced signoff`
 from clean checkouts of commit ee748ca with empty build folders and 7
 threads each, run side by side (`sb25b`, `sb25r`), with `signoff run
 --record`; the recorded figures are in runs/signoff.csv. Records are in
@@ -59,10 +60,10 @@ with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 the floorplan check, and the reduced outline through global placement with
 its floorplan check. It ends with a line `N passed, N failed`. From a fresh
-clone with an empty HOME it gave `5 passed, 0 failed` at commit 21952f3 in
-about 25 minutes, and at ee748ca in about 23 minutes at the lowest priority
-beside both outlines' clean runs (earlier at 243790f, 30d49df and 7169d95). Outside this workspace the lock
-check has no reference to compare and reports N/A.
+clone with an empty HOME it gave `5 passed, 0 failed` at commit 6b1861a in
+about 27 minutes, at the lowest priority beside both outlines' clean runs
+(earlier at 21952f3 and ee748ca). Outside this workspace the lock check has
+no reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 ECO rounds, and runs the whole sign-off and the project's own checks (scan
@@ -85,6 +86,13 @@ checks fail on planted faults. The chip team's notes are in
 Codling-BHD integration notes (in doc/). Stages redo when
 the content of their sources changes.
 
+The ECO form of release 1.1 (eco/release_1_1.patch, flow/eco.mk,
+flow/eco_patch.tcl, flow/eco_guides.tcl, scripts/eco_design.py,
+scripts/spare_map.py, scripts/eco_timing_table.py,
+signoff/codling_bhd_eco.toml) stays in the tree outside the build and CI.
+Its targets (`make release-1.1` and the `-eco` checks) run at commit
+59964a9, on release 1.0's sources.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off;
@@ -102,7 +110,8 @@ the IHP SG13G2 kit.
 | tests/cases/ | generated bench cases (`python3 model/bhd_cases.py`) |
 | flow/ | constraints, flow settings and the Tcl stages |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration and locked limits |
+| signoff/ | sign-off configuration, locked limits, pending list |
+| eco/ | the RTL, model and case patch of the ECO form of release 1.1 |
 | doc/ | specification, interface, design review |
 | runs/ | run table, run records, layout picture |
 
@@ -121,10 +130,6 @@ the IHP SG13G2 kit.
 - The hand-off views are built by `make handoff`, not committed, and no
   chip-level run has read them; the typical-corner models and SPEF are not
   signed off.
-- `make OUTLINE=reduced check-handoff-faults` caught the five planted view
-  faults in the reduced views and then failed in its pin-comparison part,
-  which assumes the base outline's abstract (Codling-BHD release 1.0,
-  Listed misses).
 - The ECO round gives box guides to changed nets whose router guides do not
   join their pins; those nets may route longer than the router's guides
   would have made them.
