@@ -586,3 +586,27 @@ corner (hold).
      - not applicable
      - not applicable
      - not applicable
+   * - base, release 1.1 sources, commit 8335094, clean make signoff, ``sb29b`` (Release 1.1 layout)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6
+     - +0.009 (sign-off; -0.211 at the final stage before one round)
+     - 0.000
+     - +0.021 (fast)
+     - 0 at both routes
+     - DRC (2,186 s) and LVS pass; route 1 h 32 min
+     - 793,089 um2, 54.6%
+   * - reduced, release 1.1 sources, commit 8335094, clean make OUTLINE=reduced signoff, ``sb29r`` (Release 1.1 layout)
+     - first ECO round's antenna step: DRT-0218 on 40 untouched nets
+     - -0.295 (final stage before the rounds); -0.004 in the round's repair estimate
+     - -1.544 (final stage)
+     - -0.079 (fast, final stage)
+     - 0 at both routes
+     - stage route and round route: 0 violations; antenna route stopped
+     - not read
+   * - base, ``signoff run --release`` at 3a4ce99 on ``sb29b``'s folder, ``rel30b`` (Release 1.1 layout)
+     - sign-off: SIGNOFF PASS, 30 passed (record included)
+     - +0.009
+     - 0.000
+     - +0.021 (fast)
+     - as ``sb29b``
+     - DRC and LVS pass
+     - as ``sb29b``

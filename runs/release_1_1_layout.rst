@@ -59,11 +59,13 @@ folders, 7 threads each, side by side, with ``signoff run --record``.
    * - ``t29r``
      - the mended antenna step (2b44d4b) alone, 4 threads, on a copy of
        ``sb29r``'s round database
-     - not finished when this record was written
+     - 0 router violations and 0 antenna violations
    * - ``sb29r``, resumed
      - ``make OUTLINE=reduced signoff`` at 2b44d4b in the same folder; make
        redid the ECO rounds from the final stage, whose inputs are unchanged
-     - not finished when this record was written
+     - two rounds (setup -0.019 ns after the first, +0.044 ns after the
+       second at the final stage); ``SIGNOFF PASS codling_bhd-reduced: 29
+       passed``; own checks 6 of 6; hand-off views 11 of 11
    * - ``i29b``
      - the base's ECO rounds at 2b44d4b on a copy of ``sb29b``'s folder
      - the same final DEF and netlist as ``sb29b`` (cmp), setup +0.009 ns and hold +0.021 ns at the final stage

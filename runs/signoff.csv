@@ -19,17 +19,17 @@ codling_bhd-base,wire_length_um,4.50176e+06
 codling_bhd-reduced,bench_crossings_missed,0
 codling_bhd-reduced,bench_cycles_per_crossing,3
 codling_bhd-reduced,bench_latency_cycles,8
-codling_bhd-reduced,cell_area_um2,788001
+codling_bhd-reduced,cell_area_um2,791654
 codling_bhd-reduced,core_area_um2,2.70658e+06
 codling_bhd-reduced,die_area_um2,2.75408e+06
-codling_bhd-reduced,excepted_endpoints,8370
+codling_bhd-reduced,excepted_endpoints,8372
 codling_bhd-reduced,exceptions,10
-codling_bhd-reduced,hold_slack_ns,0.023674
+codling_bhd-reduced,hold_slack_ns,0.030183
 codling_bhd-reduced,max_delays_ns,24.16
 codling_bhd-reduced,multicycles,3
 codling_bhd-reduced,period_ns,8.32
-codling_bhd-reduced,power_mw,61.137
-codling_bhd-reduced,setup_slack_ns,0.057079
-codling_bhd-reduced,synth_cells,93548
-codling_bhd-reduced,timed_endpoints,26006
-codling_bhd-reduced,wire_length_um,4.32388e+06
+codling_bhd-reduced,power_mw,60.9763
+codling_bhd-reduced,setup_slack_ns,0.044264
+codling_bhd-reduced,synth_cells,93887
+codling_bhd-reduced,timed_endpoints,26007
+codling_bhd-reduced,wire_length_um,4.3251e+06

@@ -7,7 +7,7 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: release 1.1 is being signed off from its own sources. The base outline is signed off from one clean `make signoff` at commit 8335094 (run `sb29b`): `SIGNOFF PASS codling_bhd-base`, 29 checks, own checks 6 of 6, and its hand-off views pass `make check-handoff` 11 of 11 with every planted fault caught. The reduced outline is not signed off yet:** its clean run at 8335094 stopped in the first ECO round's antenna step (DRT-0218, guides moved off the reduced die's gcell grid), which commit 2b44d4b mends, and its `make OUTLINE=reduced signoff` at 2b44d4b is running (run record Release 1.1 layout).
+**Status: release 1.1 is signed off in both outlines from its own sources, but is not yet released or tagged.** Base: one clean `make signoff` at commit 8335094 (run `sb29b`), `SIGNOFF PASS codling_bhd-base`, 29 checks, own checks 6 of 6, and `signoff run --release` at 3a4ce99 passed 30 checks. Reduced: the clean run at 8335094 stopped in the ECO antenna step (DRT-0218), which 2b44d4b mends; `make OUTLINE=reduced signoff` resumed at 2b44d4b in the same folder gave `SIGNOFF PASS codling_bhd-reduced`, 29 checks, own checks 6 of 6, so the reduced outline has no clean run from an empty folder. Its `--release` run was not made. Hand-off views of both outlines pass `make check-handoff` 11 of 11. CI at 3a4ce99: 5 passed, 0 failed. Figures: run record Release 1.1 layout.
 
 Release 1.0 stays buildable at its tag (`release-1.0`, signed off at ee748ca; Codling-BHD releases, in doc/). Release 1.1 clears the clean bit (trigger word bit 17) on an input error, reads revision 1 in status register 0 bits 7:4, and commits an armed template write at a synchronizing marker, so that markers two cycles apart no longer lose it. It is a new layout of its own RTL by the 1.0 flow, not an ECO. The ECO form of release 1.1 on the 1.0 databases was tried and is not signed off (run record Release 1.1 ECO, signoff/pending).
 
