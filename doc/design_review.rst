@@ -642,7 +642,8 @@ commit 59964a9.
        marker's own cycle commits it. The fix is in the RTL, so release
        1.1 is laid out again from its sources.
      - ``+case=template_burst``, which fails on the RTL before the fix;
-       sign-off runs of the new layout (run record Release 1.1 layout)
+       the clean sign-off runs ``sb30b`` and ``sb30r`` of the new layout
+       at ad3ab94 (run record Release 1.1 layout)
    * - E11
      - medium
      - The ECO configuration as committed was never run in a recorded

@@ -8,18 +8,19 @@ chip team that places it. Behaviour and port timing are in the interface
 description (Codling-BHD interface), the floorplan and its derivation in the
 specification (Codling-BHD specification, Floorplan).
 
-Both outlines are signed off at commit ee748ca: ``make signoff`` and ``make
-OUTLINE=reduced signoff`` from clean checkouts with empty build folders gave
-``SIGNOFF PASS codling_bhd-base`` and ``SIGNOFF PASS codling_bhd-reduced``,
-29 checks each, with the project's own checks passing (run records, Closure
-by class, Both outlines signed off at ee748ca). ``make handoff`` and ``make
-OUTLINE=reduced handoff`` then wrote the views from those two databases in
-the runs' own build folders, and ``make check-handoff`` read them back. The
-models' port timing at every corner and mode, as that check printed it, is
-in the run record Hand-off figures at ee748ca, which a script writes from
-the check's reports; the tables below give the budgets and point there for
-the figures. Sign-off figures in these notes are those of the two runs at
-ee748ca, unless a line names another run.
+These notes describe release 1.1. Both outlines are signed off at commit
+ad3ab94: ``make signoff`` and ``make OUTLINE=reduced signoff`` from clean
+checkouts with empty build folders gave ``SIGNOFF PASS codling_bhd-base``
+and ``SIGNOFF PASS codling_bhd-reduced``, 29 checks each, with the
+project's own checks passing (run record Release 1.1 layout, runs ``sb30b``
+and ``sb30r``). ``make handoff`` and ``make OUTLINE=reduced handoff`` then
+wrote the views from those two databases in the runs' own build folders,
+and ``make check-handoff`` read them back. The models' port timing at every
+corner and mode, as that check printed it, is in the run record Hand-off
+figures at ad3ab94, which a script writes from the check's reports; the
+tables below give the budgets and point there for the figures. Sign-off
+figures in these notes are those of the two runs at ad3ab94, unless a line
+names another run.
 
 Views
 -----
@@ -109,15 +110,16 @@ OpenROAD's abstract writer counts the LEF SIZE from the origin, not from
 the die, which for a reduced abstract would claim the strip. The hand-off
 stage therefore writes the reduced abstract with ``ORIGIN 0.000 -64.260``,
 ``FOREIGN codling_bhd 0.000 -64.260`` and ``SIZE 1934.400 BY 1423.740``, as
-its views at ee748ca show. Its placement point is then its
+its views at ad3ab94 show. Its placement point is then its
 own southwest corner, which the chip places 64.26 um north of the base
 block's to keep the other edges' pins in place. ``make compare-pins`` passes
 on the two outlines' LEF abstracts and on their routed databases: every
 west, north, notch and east pin has the same name, layer and box, and the
-35 south pins keep their order and rise by exactly 64.26 um. At ee748ca it
-ran on the two signed-off databases and on their abstracts (run record
-Reduced outline, Twenty-third attempt; an excerpt of its table is committed
-with the run records).
+35 south pins keep their order and rise by exactly 64.26 um. At ad3ab94 it
+ran on the two signed-off databases and on their abstracts, and each
+database's pins equal those of release 1.0's pin stage in the same outline
+(run record Release 1.1 layout; an excerpt of the table is committed with
+the run records).
 
 Pins
 ----
@@ -179,14 +181,14 @@ Inside, the straps reach the Metal1 rails through via stacks two cuts wide
 (0.70 um), and the SRAMs' Metal4 stripes through the straps that cross
 them.
 
-At sign-off at ee748ca the static IR drop of the base was 0.14% on VDD
-(1.69 mV) and 0.17% on VSS (2.04 mV) at 61.3 mW, and that of the reduced
-outline 0.17% on both (2.05 and 2.07 mV) at 61.1 mW, the power of the
-testbench workload at the typical corner, with ideal supplies on the
-TopMetal1 pin shapes. The requirement allows 3% a rail for the drops of all
-levels together. The block uses 5.7% of that (0.17 of 3 points) on each
-rail, which leaves 2.83% of the supply to the chip. IR drop was not
-measured again on the hand-off views.
+At sign-off at ad3ab94 the static IR drop of the base was 0.16% on VDD
+(1.91 mV) and 0.17% on VSS (2.05 mV) at 61.3 mW, and that of the reduced
+outline 0.15% on VDD (1.79 mV) and 0.13% on VSS (1.60 mV) at 61.0 mW, the
+power of the testbench workload at the typical corner, with ideal supplies
+on the TopMetal1 pin shapes. The requirement allows 3% a rail for the drops
+of all levels together. The block uses at most 5.7% of that (0.17 of 3
+points) on either rail, which leaves 2.83% of the supply to the chip. IR
+drop was not measured again on the hand-off views.
 
 What the chip owns
 ------------------
@@ -213,14 +215,14 @@ pin. The chip should balance its tree to the mean insertion.
 The clock insertion from the ``clk`` pin to every register and SRAM clock
 pin, rising and falling, min to max, and the clock latency at the registers
 that capture the input ports (whose spread is the skew between port
-registers), are in the run record Hand-off figures at ee748ca for each
+registers), are in the run record Hand-off figures at ad3ab94 for each
 outline, corner and mode, as ``make check-handoff`` read them with the
 extracted parasitics and without OCV derate.
 
-Sign-off at ee748ca gives a mean clock arrival at the registers of 2.364 ns
-(base) and 2.326 ns (reduced) at the slow corner, 1.493 and 1.467 ns at
-typical, and 1.015 and 0.994 ns at fast, and a port skew of 0.179 ns (base)
-and 0.099 ns (reduced) at the slow corner. Sign-off takes the port skew as
+Sign-off at ad3ab94 gives a mean clock arrival at the registers of 2.288 ns
+(base) and 2.306 ns (reduced) at the slow corner, 1.444 and 1.458 ns at
+typical, and 0.980 and 0.989 ns at fast, and a port skew of 0.126 ns (base)
+and 0.144 ns (reduced) at the slow corner. Sign-off takes the port skew as
 the largest distance between a port register's clock arrival and the mean
 arrival over the whole tree, which is a different measure from the spread
 in the hand-off record.
@@ -254,7 +256,7 @@ block needs at its pins, counted from the edge at ``clk``.
 
 The models' setup and hold at the worst pin of each input group, and the
 clock-to-output of the trigger word and of ``scan_out`` at 10 fF, are in the
-run record Hand-off figures at ee748ca for both outlines. The hold values
+run record Hand-off figures at ad3ab94 for both outlines. The hold values
 are large because they include the clock insertion: data from a chip
 register clocked at the same insertion as the block's registers meets them
 with its own clock-to-output.
@@ -269,8 +271,8 @@ Notes for the chip's analysis:
   the clock tree path out of the model's clock-to-output and check values.
 - The model has one clock-to-output arc for each output, which serves early
   analysis with the late value. The block's own early clock-to-output
-  matches it on the trigger word to 0.1 ps, but is up to 16 ps earlier on
-  ``scan_out`` at the slow corner (3 ps at the fast corner).
+  matches it on the trigger word to 0.1 ps, but is up to 19 ps earlier on
+  ``scan_out`` at the slow corner (4 ps at the fast corner).
 - The functional models have no arcs on ``scan_en``, ``test_mode`` and
   ``scan_out``, which case analysis holds or gates in that mode. They do
   carry setup and hold checks at ``scan_in``, although no functional path
@@ -343,10 +345,10 @@ mismatch. It runs these steps and reports each:
 The limit of that comparison is 5 ps, because both sides time the same
 paths in the same conditions and only the interpolation of the model's load
 table and its five-digit values can separate them. In ``make check-handoff``
-on the views at ee748ca (11 of 11 steps passed for each outline) the
-largest difference was 1.2 ps in the base and 0.8 ps in the reduced
+on the views at ad3ab94 (11 of 11 steps passed for each outline) the
+largest difference was 1.3 ps in the base and 1.0 ps in the reduced
 outline, each on the trigger word's clock-to-output; the figures for every
-model are in the run record Hand-off figures at ee748ca. That record is
+model are in the run record Hand-off figures at ad3ab94. That record is
 written by scripts/handoff_figures.py from the check's reports, which stops
 on any table line it cannot parse (seen on a copy of the reports with one
 line garbled).

@@ -610,3 +610,51 @@ corner (hold).
      - as ``sb29b``
      - DRC and LVS pass
      - as ``sb29b``
+   * - reduced, ``sb29r`` resumed at 2b44d4b in the same folder (Release 1.1 layout)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6; not a run from an empty folder
+     - +0.044 (sign-off; -0.019 after the first of two rounds)
+     - 0.000
+     - +0.030 (fast)
+     - as ``sb29r``
+     - DRC (2,036 s) and LVS pass
+     - 791,654 um2, 59.6%
+   * - base, release 1.1, commit ad3ab94, clean make signoff, ``sb30b`` (Release 1.1 layout)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6; same final DEF and netlist as ``sb29b``
+     - +0.009 (sign-off; -0.211 at the final stage before one round)
+     - 0.000
+     - +0.021 (fast)
+     - 0 at both routes
+     - DRC (2,011 s) and LVS pass; route 1 h 20 min
+     - 793,089 um2, 54.6%
+   * - reduced, release 1.1, commit ad3ab94, clean make OUTLINE=reduced signoff, ``sb30r`` (Release 1.1 layout)
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 6 of 6; same final DEF and netlist as the resumed ``sb29r``
+     - +0.044 (sign-off; -0.295 at the final stage before two rounds)
+     - 0.000
+     - +0.030 (fast)
+     - 0 at both routes
+     - DRC (1,741 s) and LVS pass; route 1 h 19 min
+     - 791,654 um2, 59.6%
+   * - both outlines, ``signoff run --release`` at ad3ab94 on the build folders of ``sb30b`` and ``sb30r`` (``rel31b``, ``rel31r``; Codling-BHD releases, Release 1.1)
+     - sign-off: SIGNOFF PASS, 30 passed each (record included)
+     - +0.009 (base), +0.044 (reduced)
+     - 0.000
+     - +0.021 (base), +0.030 (reduced)
+     - as ``sb30b`` and ``sb30r``
+     - DRC and LVS pass
+     - as ``sb30b`` and ``sb30r``
+   * - both outlines, ``make check-handoff``, ``make check-handoff-faults`` and ``make compare-pins`` on the views of ``sb30b`` and ``sb30r`` (Hand-off figures at ad3ab94)
+     - 11 of 11 steps each; every planted fault caught; pin comparison passes on databases and abstracts and against release 1.0
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - bench at 48 templates, scratch copy of ad3ab94, ``t48`` (Release 1.1 layout)
+     - ``signoff run --only bench``: nine runs pass, 12 of 12 items
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable

@@ -7,46 +7,44 @@ counts for each of the 3,564 bunch slots in seven SRAMs, and gives one 32-bit
 trigger word per bunch crossing. It is one flat block, `codling_bhd`, in IHP
 SG13G2 at 120.24 MHz (8.32 ns), with 24 templates and eight SRAMs.
 
-**Status: release 1.1 is signed off in both outlines from its own sources, but is not yet released or tagged.** Base: one clean `make signoff` at commit 8335094 (run `sb29b`), `SIGNOFF PASS codling_bhd-base`, 29 checks, own checks 6 of 6, and `signoff run --release` at 3a4ce99 passed 30 checks. Reduced: the clean run at 8335094 stopped in the ECO antenna step (DRT-0218), which 2b44d4b mends; `make OUTLINE=reduced signoff` resumed at 2b44d4b in the same folder gave `SIGNOFF PASS codling_bhd-reduced`, 29 checks, own checks 6 of 6, so the reduced outline has no clean run from an empty folder. Its `--release` run was not made. Hand-off views of both outlines pass `make check-handoff` 11 of 11. CI at 3a4ce99: 5 passed, 0 failed. Figures: run record Release 1.1 layout.
+**Status: release 1.1 is signed off in both outlines from one commit, ad3ab94, and tagged `release-1.1`.** `make signoff` and `make OUTLINE=reduced signoff` from clean checkouts with empty build folders (runs `sb30b`, `sb30r`, 7 threads each) gave `SIGNOFF PASS codling_bhd-base` and `SIGNOFF PASS codling_bhd-reduced`, 29 checks each, own checks 6 of 6; `signoff run --release` of each outline passed 30 checks with nothing open. The hand-off views of both outlines pass `make check-handoff` 11 of 11, `make check-handoff-faults` catches every planted fault, and `make compare-pins` passes between the outlines and against release 1.0. CI at ad3ab94: 5 passed, 0 failed. Figures: run record Release 1.1 layout; release notes: Codling-BHD releases, in doc/.
 
 Release 1.0 stays buildable at its tag (`release-1.0`, signed off at ee748ca; Codling-BHD releases, in doc/). Release 1.1 clears the clean bit (trigger word bit 17) on an input error, reads revision 1 in status register 0 bits 7:4, and commits an armed template write at a synchronizing marker, so that markers two cycles apart no longer lose it. It is a new layout of its own RTL by the 1.0 flow, not an ECO. The ECO form of release 1.1 on the 1.0 databases was tried and is not signed off (run record Release 1.1 ECO, signoff/pending).
 
-![Routed layout of release 1.1, base outline, signed off at 8335094 (scripts/layout_picture.tcl, cells and macros only, shrunk with ImageMagick): eight SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/base_layout.png)
+![Routed layout of release 1.1, base outline, signed off at ad3ab94 in run sb30b (scripts/layout_picture.tcl, cells and macros only, shrunk with ImageMagick): eight SRAM columns with their channels in the south, the logic band above them, the notch at the northeast](runs/release_1_1_layout_base.png)
 
 ## Targets
 
-This table still gives release 1.0's figures; release 1.1's base figures are
-in the run record Release 1.1 layout. Figures come from `make signoff` (base) and `make OUTLINE=reduced signoff`
-from clean checkouts of commit ee748ca with empty build folders and 7
-threads each, run side by side (`sb25b`, `sb25r`), with `signoff run
---record`; the recorded figures are in runs/signoff.csv. Records are in
-runs/, under the titles in the last column (Closure by class, Both
-outlines signed off at ee748ca; Reduced outline, Twenty-third attempt).
+Figures come from `make signoff` (base) and `make OUTLINE=reduced signoff`
+from clean checkouts of commit ad3ab94 with empty build folders and 7
+threads each, run side by side (`sb30b`, `sb30r`), with `signoff run
+--record`; the recorded figures are in runs/signoff.csv, and the run record
+Release 1.1 layout gives them against release 1.0's.
 
-| target | required | base (`sb25b`, ee748ca) | reduced (`sb25r`, ee748ca) | record |
-| --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 8.32 ns | setup +0.006 ns | setup +0.057 ns | Closure by class |
-| hold, fast and slow corners | >= 0 | +0.030 ns fast, +0.098 ns slow | +0.024 ns fast, +0.083 ns slow | Closure by class |
-| uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC | same SDC | flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc |
-| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port-register skew 0.179 ns | same checks pass; port-register skew 0.099 ns | Closure by class |
-| latency | <= 8 cycles | 8 (bench_latency_cycles) | 8 | Closure by class |
-| throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | 3.0 and 0 | Closure by class |
-| modes | func and shift | both timed at sign-off at every corner | both timed at sign-off at every corner | Closure by class |
-| full scan, clock gating | every flop, 8 chains | 4,111 scan flip-flops, 4,109 of them in 8 chains (the two reset synchronizer stages stay out); scan shift passes on the routed netlist; 24 template clock gates | same; scan shift passes on its routed netlist | Closure by class |
-| outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um | strip of 64.26 um removed in the south | Outline, Reduced outline |
-| die area goal | at most 2,878,388 um2 | 2,878,387 um2 (goals pass) | 2,754,083 um2 (goals pass) | Closure by class |
-| pin edges | per the requirements | floorplan check passes on the final database | floorplan check passes; `make compare-pins` passes on both signed-off databases and both LEF abstracts (excerpt in runs/) | Reduced outline |
-| layers | signals Metal1..Metal5, no TopMetal2 | signals Metal2..Metal5, TopMetal1 straps; TopMetal2 check passes | same | Closure by class |
-| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 87.0 ps; sign-off clocks passes | 86.8 ps; clocks passes | Closure by class |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes | same | Closure by class |
-| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC (2,401 s) and LVS pass | 0 and 0; DRC (2,054 s) and LVS pass | Closure by class |
-| static IR drop | 3% a rail | VDD 0.14%, VSS 0.17% at 61.3 mW | VDD 0.17%, VSS 0.17% at 61.1 mW | Closure by class |
-| cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 | planned 46,901 after scan replacement at 24 templates; 58,150 placed | 57,907 placed | Trial synthesis and the template count, Closure by class |
-| cell area, utilization | within 16 points of the start | 793,524 um2, 54.7%; floorplan check passes | 788,001 um2, 59.3%; floorplan check passes | Closure by class |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | sign-off coverage and mutants pass | same bench, pass | Closure by class |
+| target | required | base (`sb30b`, ad3ab94) | reduced (`sb30r`, ad3ab94) |
+| --- | --- | --- | --- |
+| core clock, slow corner with OCV | 8.32 ns | setup +0.009 ns | setup +0.044 ns |
+| hold, fast and slow corners | >= 0 | +0.021 ns fast, +0.076 ns slow | +0.030 ns fast, +0.119 ns slow |
+| uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC (flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc) | same SDC |
+| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port-register skew 0.126 ns | same checks pass; port-register skew 0.144 ns |
+| latency | <= 8 cycles | 8 (bench_latency_cycles) | 8 |
+| throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | 3.0 and 0 |
+| modes | func and shift | both timed at sign-off at every corner | both timed at sign-off at every corner |
+| full scan, clock gating | every flop, 8 chains | 4,111 scan flip-flops, 4,109 of them in 8 chains (the two reset synchronizer stages stay out); scan shift passes on the routed netlist; 24 template clock gates | same; scan shift passes on its routed netlist |
+| outline | W = 1.3 H, notch W/4 x H/3, 44% | 1,934.40 x 1,488.00 um, notch 483.84 x 495.18 um | strip of 64.26 um removed in the south |
+| die area goal | at most 2,878,388 um2 | 2,878,387 um2 (goals pass) | 2,754,083 um2 (goals pass) |
+| pin edges | per the requirements | floorplan check passes on the final database; pins equal release 1.0's | floorplan check passes; `make compare-pins` passes on both signed-off databases and both LEF abstracts, and against release 1.0 (excerpt in runs/) |
+| layers | signals Metal1..Metal5, no TopMetal2 | signals Metal2..Metal5, TopMetal1 straps; TopMetal2 check passes | same |
+| clock tree | clock-pin slew at most 150 ps (typical), fanout 8 | worst clock pin 100.2 ps; sign-off clocks passes | 107.3 ps; clocks passes |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each port | sign-off electrical passes at every corner in both modes | same |
+| routing, DRC, LVS | clean | 0 router and 0 antenna violations; DRC (2,011 s) and LVS pass | 0 and 0; DRC (1,741 s) and LVS pass |
+| static IR drop | 3% a rail | VDD 0.16%, VSS 0.17% at 61.3 mW | VDD 0.15%, VSS 0.13% at 61.0 mW |
+| cell count | about 30,000 estimated (24 to 48 templates); size bar 60,000 | planned 46,901 after scan replacement at 24 templates; 58,348 placed | 58,312 placed |
+| cell area, utilization | within 16 points of the start | 793,089 um2, 54.6%; floorplan check passes | 791,654 um2, 59.6%; floorplan check passes |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | sign-off coverage (lines 100%, branches 98.9%) and mutants (100%, control 100%) pass | same bench, pass |
 
-Wall clock of the clean runs: 2 h 39 min (base) and 2 h 37 min (reduced),
-detailed route 1 h 18 min and 1 h 28 min.
+Wall clock of the clean runs: 2 h 30 min (base) and 3 h 24 min (reduced,
+two ECO rounds), detailed route 1 h 20 min and 1 h 19 min.
 
 ## Test command
 
@@ -60,9 +58,9 @@ with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database,
 the floorplan check, and the reduced outline through global placement with
 its floorplan check. It ends with a line `N passed, N failed`. From a fresh
-clone with an empty HOME it gave `5 passed, 0 failed` at commit 6b1861a in
-about 27 minutes, at the lowest priority beside both outlines' clean runs
-(earlier at 21952f3 and ee748ca). Outside this workspace the lock check has
+clone with an empty HOME it gave `5 passed, 0 failed` at commit ad3ab94 in
+about 22 minutes (`ci31`), at the lowest priority beside the reduced
+outline's sign-off (earlier at 6b1861a, 3a4ce99, 21952f3 and ee748ca). Outside this workspace the lock check has
 no reference to compare and reports N/A.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -117,14 +115,12 @@ the IHP SG13G2 kit.
 
 ## Open items
 
-- Setup margins at sign-off are thin: +0.006 ns in the base and +0.057 ns
-  in the reduced outline (slow corner, functional mode); hold +0.030 ns and
-  +0.024 ns (fast corner).
-- Static IR drop rose from 0.03% (VDD) and 0.10% (VSS) to 0.14% and 0.17%
-  with the two-column grid via stacks (base; reduced 0.17% on both). The
-  comment in flow/power_grid.tcl that says two cuts add no drop that the IR
-  check can read is wrong; it stays as signed off at ee748ca and is listed
-  in the release notes.
+- Setup margins at sign-off are thin: +0.009 ns in the base and +0.044 ns
+  in the reduced outline (slow corner, functional mode); hold +0.021 ns
+  and +0.030 ns (fast corner). Both outlines need ECO rounds after the
+  final stage (run record Release 1.1 layout).
+- The ECO form of release 1.1 misses its goal on nets routed again
+  (signoff/pending); it is superseded and not released.
 - At sign-off DRC does not check density, the GDS has no metal fill, and
   the SRAMs are black boxes in DRC and LVS (the kit's views).
 - The hand-off views are built by `make handoff`, not committed, and no
