@@ -221,8 +221,8 @@ extracted parasitics and without OCV derate.
 
 Sign-off at ad3ab94 gives a mean clock arrival at the registers of 2.288 ns
 (base) and 2.306 ns (reduced) at the slow corner, 1.444 and 1.458 ns at
-typical, and 0.980 and 0.989 ns at fast, and a port skew of 0.126 ns (base)
-and 0.144 ns (reduced) at the slow corner. Sign-off takes the port skew as
+typical, and 0.980 and 0.989 ns at fast, and a port skew of 0.127 ns (base)
+and 0.143 ns (reduced) at the slow corner. Sign-off takes the port skew as
 the largest distance between a port register's clock arrival and the mean
 arrival over the whole tree, which is a different measure from the spread
 in the hand-off record.

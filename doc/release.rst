@@ -7,8 +7,8 @@ Release 1.1
 Release 1.1 of Codling-BHD is the commit tagged ``release-1.1``. It is a
 new layout of its own sources by the release 1.0 flow. Its design files
 are those of commit ad3ab94, from which both outlines were built and
-signed off; after ad3ab94 only runs/signoff.csv, run records and documents
-changed. Against release 1.0 it changes three things that the chip can
+signed off; after ad3ab94 only run records, report excerpts, layout
+pictures and documents changed. Against release 1.0 it changes three things that the chip can
 see, listed in the integration notes (Release 1.1): the clean bit is
 cleared on an input error, status register 0 bits 7:4 read revision 1, and
 a template write before or between markers two cycles apart is no longer
@@ -110,8 +110,8 @@ Listed misses
 - The ECO form of release 1.1 is not signed off (signoff/pending).
 - At 48 templates only the bench was run (all nine runs pass, run record
   Release 1.1 layout); no layout was made at 48.
-- Design review findings F2 to F5, F9, G1, G3 to G5, G7, H2, H3 and H5 are
-  open (Codling-BHD design review).
+- Design review findings F3, F9, G1, G3 to G5, G7, H2, H3 and H5 are open,
+  and F2 and G2 are open in part (Codling-BHD design review).
 
 Release 1.0
 -----------

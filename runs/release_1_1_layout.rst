@@ -179,9 +179,9 @@ release 1.1's those of ``sb30b`` and ``sb30r`` at ad3ab94.
      - 0.15% / 0.13%, 61.0 mW
    * - worst clock-pin slew (typical), port-register skew (slow)
      - 87.0 ps, 0.179 ns
-     - 100.2 ps, 0.126 ns
+     - 100.2 ps, 0.127 ns
      - 86.8 ps, 0.099 ns
-     - 107.3 ps, 0.144 ns
+     - 107.3 ps, 0.143 ns
    * - mean register clock arrival, slow / typical / fast
      - 2.364 / 1.493 / 1.015 ns
      - 2.288 / 1.444 / 0.980 ns

@@ -26,7 +26,7 @@ Release 1.1 layout gives them against release 1.0's.
 | core clock, slow corner with OCV | 8.32 ns | setup +0.009 ns | setup +0.044 ns |
 | hold, fast and slow corners | >= 0 | +0.021 ns fast, +0.076 ns slow | +0.030 ns fast, +0.119 ns slow |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in both modes' SDC (flow/codling_bhd_func.sdc, flow/codling_bhd_shift.sdc) | same SDC |
-| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port-register skew 0.126 ns | same checks pass; port-register skew 0.144 ns |
+| port budgets | near 3.7, far 4.2, hit 3.3 in, trig 4.2 out | sign-off sdc, constrained and exceptions pass; port-register skew 0.127 ns | same checks pass; port-register skew 0.143 ns |
 | latency | <= 8 cycles | 8 (bench_latency_cycles) | 8 |
 | throughput | 3.0 cycles a crossing, no crossing missed | 3.0 and 0 | 3.0 and 0 |
 | modes | func and shift | both timed at sign-off at every corner | both timed at sign-off at every corner |
@@ -110,8 +110,8 @@ the IHP SG13G2 kit.
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | eco/ | the RTL, model and case patch of the ECO form of release 1.1 |
-| doc/ | specification, interface, design review |
-| runs/ | run table, run records, layout picture |
+| doc/ | specification, interface, integration notes, release notes, design review |
+| runs/ | run table, run records, report excerpts, layout pictures |
 
 ## Open items
 
@@ -131,6 +131,7 @@ the IHP SG13G2 kit.
   would have made them.
 - How the channel data rules reach the logic band's timing is not isolated
   (run record Closure by class).
-- Design review findings F2 to F5, F9, G1, G3 to G5, G7, H2, H3 and H5 are
-  open; G2 is fixed in part; G6, H1, H4, J1, J2 and J4 are fixed, and J3 is
-  noted in the run record (Codling-BHD design review).
+- Design review findings F3, F9, G1, G3 to G5, G7, H2, H3 and H5 are open,
+  and F2 (its floorplan rule) and G2 are open in part; F4 to F8, F10, G6,
+  H1, H4, J1, J2 and J4 are fixed, and J3 is noted in the run record
+  (Codling-BHD design review).
